@@ -1,0 +1,264 @@
+DSE engine specification
+========================
+
+The DSE engine estimates the 3D displacement of one kernel of ultrasound IQ data per slot. It is one of four
+engines of a 3D elastography processor for matrix-array ultrasound, each on a quarter of the scan lines. For
+each kernel it stores a pre-frame kernel and a post-frame tile for each of the four quadrant sub-apertures,
+correlates them in three refinement passes that steer the axial shift, and reports the axial, lateral and
+elevational shifts with the correlation magnitude. It is a flat sky130hd block (sky130_fd_sc_hd cells and
+two types of sky130_sram_macros) with one functional clock at 80 MHz and a scan shift clock at 20 MHz.
+
+The ports, word formats, framing rules and reset behaviour are in the interface description (Interface of
+the DSE engine). This document gives the algorithm, the schedule, the structure, the floorplan and the
+clocking.
+
+Data flow
+---------
+
+A kernel is 16 axial by 3 lateral by 2 elevational samples, 96 per quadrant. A tile adds 8 axial samples on
+each side, so 32 by 3 by 2 is 192. A kernel thus arrives as 288 words, and the 352-cycle slot leaves 64
+cycles for configuration words and gaps.
+
+===================  ======================================================================================
+Module               Function
+===================  ======================================================================================
+``dse_input``        input register at the west pins, word decode, configuration shadow and active copies
+``dse_tile_writer``  word counts, write address and bank, kernel-complete event, spacing and framing checks,
+                     write registers at each macro's write edge
+``dse_sram_pre``     wrapper of ``sky130_sram_1kbyte_1rw1r_32x256_8`` (pre-frame kernels, two banks of 128)
+``dse_sram_post``    wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8`` (post-frame tiles, two banks of 256)
+``dse_warp``         read address generators at the macros, read-data capture, linear interpolation
+``dse_corr_lane``    one correlator lane: pre sample times the conjugate of the warped post sample, summed
+``dse_phase``        four-lane sum, normalization, pipelined vectoring CORDIC, angle table
+``dse_refine``       pass sequencer, shift update and margin limit, final combination, tag
+``dse_tracker``      seed register along the line
+``dse_output``       result packing and the output register at the east pins
+``dse_clock_mux``    kit multiplexer that selects ``test_clk`` in scan shift
+``dse_clock_gate``   kit clock gate with test enable
+``dse_reset_sync``   two-flop reset synchroniser with scan bypass
+===================  ======================================================================================
+
+Each quadrant has one pre macro and one post macro. Port 0 writes and port 1 reads. A sample takes bits
+23:0 of a word. Pre-frame word j of a kernel is written at address ``{bank, j}`` of the pre macro (7 bits of
+j), and post-frame word j at ``{bank, j}`` of the post macro (8 bits of j), for all four quadrants at once.
+The write bank starts at 0 after reset and toggles at every accepted kernel-complete event, so kernel k + 1
+is written while kernel k is read from the other bank.
+
+Algorithm
+---------
+
+This section defines the result bit for bit. The reference model follows it, and the RTL must match the
+model exactly. All arithmetic is two's complement and exact in the widths given (no overflow can occur with
+12-bit samples), ``>>>`` is an arithmetic shift right (rounding towards minus infinity), and ``sat_w(v)``
+limits v to the range of a w-bit signed number.
+
+Shifts are held with 8 fractional bits. The shift s of a pass splits into an integer part ``i = s >>> 8``
+and a fraction ``f = s & 255``. The loop keeps s in 12 bits (-2048 to 2047, which is -8.0 to +7.996
+samples), so that all 17 samples that a column needs stay inside the 32-sample tile column.
+
+Warp
+~~~~
+
+For pass shift s, the warped post sample of kernel position n (0 to 15) in column c is interpolated from the
+tile samples ``a = post(c, n + 8 + i)`` and ``b = post(c, n + 9 + i)``, separately for I and Q::
+
+    warp = a + (((b - a) * f) >>> 8)
+
+The result lies between a and b, so it stays a 12-bit value.
+
+Correlation
+~~~~~~~~~~~
+
+Each lane q correlates its quadrant's pre kernel with the warped tile. With ``pre = (pi, pq)`` and
+``warp = (wi, wq)``::
+
+    X_q = sum over c, n of (pi * wi + pq * wq)
+    Y_q = sum over c, n of (pq * wi - pi * wq)
+
+which is the sum of pre times the conjugate of warp. Each sum fits 32 bits. The summed correlation is
+``X = X_0 + X_1 + X_2 + X_3`` and likewise Y, in 34 bits.
+
+Normalization
+~~~~~~~~~~~~~
+
+A vector (X, Y) is brought to 17 bits by the smallest right shift n (0 to 17) for which both ``X >>> n`` and
+``Y >>> n`` lie in -65536 to 65535. This leaves the phase unchanged. A vector with X = 0 and Y = 0 is the
+zero vector, whose phase is defined as 0 and whose magnitude is 0.
+
+CORDIC
+~~~~~~
+
+The CORDIC works on the normalized vector ``(x0, y0) = (X >>> n, Y >>> n)`` and gives k times its phase
+directly, because its angle path adds k times the arctangent constants. The angle table holds, for the
+active scale k (16 bits, 14 fractional)::
+
+    a_i = (k * T_i) >> 14      for i = 0 to 15
+    h   = (k * 102944) >> 14   (k times pi/2)
+
+with ``T_i = round(atan(2^-i) * 65536)``:
+
+===  =====  ===  =====  ===  ====  ===  ===
+i    T_i    i    T_i    i    T_i   i    T_i
+===  =====  ===  =====  ===  ====  ===  ===
+0    51472  4    4091   8    256   12   16
+1    30386  5    2047   9    128   13   8
+2    16055  6    1024   10   64    14   4
+3    8150   7    512    11   32    15   2
+===  =====  ===  =====  ===  ====  ===  ===
+
+Angles have 16 fractional bits, in samples. The quadrant correction comes first:
+
+* if ``x0 >= 0``: ``(x, y, z) = (x0, y0, 0)``,
+* if ``x0 < 0`` and ``y0 >= 0``: ``(x, y, z) = (y0, -x0, h)``,
+* if ``x0 < 0`` and ``y0 < 0``: ``(x, y, z) = (-y0, x0, -h)``.
+
+Then iteration i = 0, 1, 2 and so on does::
+
+    if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + a_i
+    else:       x, y, z = x - (y >>> i), y + (x >>> i), z - a_i
+
+The steering passes use iterations 0 to 11 and take ``z12``. The final vectors use iterations 0 to 15 and
+take ``z16`` and ``x16``. The zero vector gives z = 0 in both. x and y fit 20 bits and z fits 22 bits.
+
+Passes
+~~~~~~
+
+A kernel runs three passes. The shift of pass 1 is ``s1 = 0`` for the first kernel of a line (active
+line-start flag set), and otherwise the seed, the previous accepted kernel's axial result limited to 12
+bits. Passes 1 and 2 each correlate at their shift, and the phase of the summed correlation updates it::
+
+    d       = (z12 + 128) >>> 8
+    s(p+1)  = sat_12(s(p) + d)
+
+A limited seed, s2 or s3 sets the margin flag of the kernel. Pass 3 correlates at s3, and its five vectors
+(the sum, then lanes 0 to 3) go through the CORDIC with 16 iterations, giving ``z16_q`` for each lane and
+``x16`` of the sum with its normalization shift ``n_sum``. Then::
+
+    axial       = sat_16(s3 + ((z16_0 + z16_1 + z16_2 + z16_3 + 512) >>> 10))
+    lateral     = sat_12((z16_1 + z16_3 - z16_0 - z16_2 + 1024) >>> 11)
+    elevational = sat_12((z16_2 + z16_3 - z16_0 - z16_1 + 1024) >>> 11)
+    magnitude   = min(65535, (x16 << n_sum) >> 12)
+
+So the axial result is s3 plus k times the mean quadrant phase, and the lateral and elevational results are
+k times the mean phase difference between the two halves of the aperture. At a full correlation of echoes
+of amplitude 128 the magnitude is about 2,500, and it saturates near amplitude 650.
+
+The quality bit is set when the magnitude is not zero and the margin flag is clear. The seed register of the
+tracker loads the axial result of every accepted kernel, and reset clears it to 0.
+
+Revision changes
+~~~~~~~~~~~~~~~~
+
+ECO 1 (step clamp) limits d to -512 to +512 (2.0 samples) before it is added, in both updates, and limits
+the final mean axial term ``(z16_0 + ... + 512) >>> 10`` to the same range before it is added to s3.
+
+ECO 2 (low-correlation hold, revision B) adds the active threshold T (10 bits). When ``magnitude >> 6`` is
+less than T, the quality bit is clear and the seed register keeps its value, except that on the first
+kernel of a line it loads 0.
+
+Schedule
+--------
+
+Processing starts a fixed number of cycles after a kernel's last word, and every step has a fixed length,
+so the latency is the same for every kernel. Cycles count from the last word at the pins (cycle 0), and an
+event in cycle t is registered by the rising edge at the end of cycle t.
+
+==============================================================  ========
+Event                                                           Cycle
+==============================================================  ========
+last word in the input register                                 0
+kernel-complete event decided, write stage 1                    1
+write stage 2 at the macros, active configuration copied        2
+start address of pass 1 in the read-address drivers             3
+pass 1 read cycles (address at the macro pins)                  4 to 105
+pass 1 first and last accumulation                              8, 108
+pass 2 read cycles                                              116 to 217
+pass 2 first and last accumulation                              120, 220
+pass 3 read cycles                                              228 to 329
+pass 3 last accumulation                                        332
+five final vectors leave the CORDIC                             340 to 344
+final combination, seed of the next kernel ready                345
+output register                                                 346
+``out_valid`` high at the pins                                  347
+==============================================================  ========
+
+In a pass, column c of quadrant q is read as 17 consecutive post samples from tile position ``8 + i`` on, at
+read cycles ``R + 17c`` to ``R + 17c + 16`` for the pass's first read cycle R. The interpolator pairs samples
+m and m + 1 of a column, so a pass takes 102 read cycles for 96 accumulations. The pre sample for position n
+is read two cycles after post sample n, so that both reach the lane together. The next kernel's first read
+comes at cycle 356 at the earliest, so the seed has 10 cycles in hand.
+
+Refinement loop
+~~~~~~~~~~~~~~~
+
+The loop runs from a pass's last accumulation through the phase unit and shift update to the warp's address
+generators and back through the reads of the eight macros. Counted from the last accumulation (cycle L):
+
+=====  ==============================================================================================
+Cycle  Step
+=====  ==============================================================================================
+L + 1  lane sums registered at the centre, four-lane complex sum
+L + 2  normalization and quadrant correction
+L + 3  CORDIC iterations 0 to 2
+L + 4  CORDIC iterations 3 to 5
+L + 5  CORDIC iterations 6 to 8
+L + 6  CORDIC iterations 9 to 11
+L + 7  shift update, margin limit (the step clamp joins here), start address into the read-address drivers
+L + 8  first read cycle, address at the macro pins
+L + 9  read data of sample 0 captured at the read-data edge
+L + 10 read data of sample 1 captured
+L + 11 interpolation
+L + 12 complex multiply and accumulate, the first accumulation of the next pass
+=====  ==============================================================================================
+
+The loop takes 12 cycles, and the specification allows at most 14. An assertion in ``dse_refine`` bounds it.
+
+Timing budgets
+--------------
+
+All figures are at ss_100C_1v60 with 5% OCV and 375 ps of setup uncertainty on the 12.5 ns period, which
+leaves about 10.5 ns for logic and wires in a cycle.
+
+=====================================  ===============================================================================
+Path                                   Budget
+=====================================  ===============================================================================
+input pins to the input register       5.6 ns of input delay leaves about 6.5 ns, so the register sits at the west
+                                       pins with no logic ahead of it
+output register to output pins         5.0 ns of output delay, so the register sits at the east pins and drives them
+                                       through a buffer
+macro read data to its capture         the macros give data after the falling edge (typical Liberty only, 10%
+register                               derate), which leaves about 5 ns, so the capture register sits at the
+                                       read-data edge with no logic ahead of it
+input register to write pins           two register stages, the second at each macro's write edge; the longest leg
+                                       runs about 3.5 mm along a strip, about 3 ns with repeaters
+loop cycle L + 1 and L + 7             lane to centre and centre to read-address drivers, registered at both ends
+CORDIC                                 three iterations a cycle on 20 bits
+shift update (L + 7)                   keeps 3 ns of setup slack in revision A, for the step clamp of ECO 1
+macro address, mask and select pins    the Liberty allows 40 ps of transition, so each pin is driven from its own
+                                       register copy beside the macro; a pin that still misses is listed under
+                                       ``[[timing.macro_pin]]`` with its measured slew
+=====================================  ===============================================================================
+
+Hold is closed at ff_n40C_1v95 with minimum RC and 50 ps of uncertainty, in both modes.
+
+Clocks, reset and scan
+----------------------
+
+``clk`` and ``test_clk`` enter at the middle of the south edge. ``dse_clock_mux`` selects ``test_clk`` when
+``scan_mode`` and ``scan_en`` are both high, and ``clk`` otherwise, so capture runs on ``clk``. The select is
+constant in each timing mode, and the tester stops both clocks while it changes ``scan_en``. In the ``func``
+mode ``scan_mode`` is 0 and ``scan_en`` is timed as an ordinary input. In the ``shift`` mode both are 1 and only
+``test_clk`` is defined.
+
+Each enable group has its own ``dse_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``, test enable on ``scan_en``):
+each lane, the CORDIC, the refinement unit, the tracker, the configuration registers, the tile writer's counters
+and the output register. The macro clock pins hang on the register tree, each ``clk1`` beside the registers that
+capture its read data and each ``clk0`` beside the write registers on its strip side.
+
+``rst_n`` asserts asynchronously and is released through ``dse_reset_sync``, two flip-flops on the muxed clock,
+which ``scan_mode`` bypasses. Reset clears the control state, the configuration (to its defaults), the tracker's
+seed and any kernel in flight. Datapath registers have no reset. The reset must be at least 2 cycles long, which
+covers the synchroniser and lets every clock gate's latch take its cleared enable.
+
+Every flip-flop is a scan flop, in 8 chains of nearly equal length, stitched by placement. The macros are
+outside the chains, and their chip selects are held inactive while ``scan_en`` is high.
