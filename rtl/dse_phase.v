@@ -1,0 +1,300 @@
+// Phase unit at the centre of the block. It sums the four lane correlations (or takes one lane for the final
+// vectors), normalizes the vector to 17 bits with a quadrant correction, and runs a vectoring CORDIC of three
+// iterations a cycle whose angle path adds k times the arctangent constants, so it gives k times the phase.
+// The angle table is rebuilt after every accepted kernel by one shared multiplier, outside the loop.
+
+module dse_phase (
+    input  wire                clk,
+    input  wire                rst_n,
+    input  wire                scan_en,
+    input  wire                kernel_accept,
+    input  wire [15:0]         active_scale,
+    input  wire [127:0]        lane_x,
+    input  wire [127:0]        lane_y,
+    input  wire                vector_load,
+    input  wire                vector_sum,
+    input  wire [1:0]          vector_lane,
+    output wire signed [21:0]  steer_angle,
+    output wire                steer_zero,
+    output wire signed [19:0]  final_x,
+    output wire signed [21:0]  final_angle,
+    output wire                final_zero,
+    output reg  [4:0]          sum_shift
+);
+
+    genvar i;
+
+    // angle table sequence: h, then a0 to a5
+    reg         table_run;
+    reg [2:0]   table_count;
+    reg         table_shift;
+    reg [16:0]  table_constant;
+    reg [15:0]  table_scale;
+    reg [19*7-1:0] table_entry;
+    reg [16:0]  constant_next;
+    wire        table_enable;
+    wire        table_clk;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] table_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_run <= 1'b0;
+            table_count <= 3'd0;
+            table_shift <= 1'b0;
+        end else begin
+            if (kernel_accept) begin
+                table_run <= 1'b1;
+                table_count <= 3'd0;
+            end else if (table_run) begin
+                table_run <= (table_count != 3'd6);
+                table_count <= table_count + 3'd1;
+            end
+            table_shift <= table_run;
+        end
+    end
+
+    always @(*) begin
+        case (table_count)
+            3'd0:    constant_next = 17'd102944;
+            3'd1:    constant_next = 17'd51472;
+            3'd2:    constant_next = 17'd30386;
+            3'd3:    constant_next = 17'd16055;
+            3'd4:    constant_next = 17'd8150;
+            3'd5:    constant_next = 17'd4091;
+            default: constant_next = 17'd2047;
+        endcase
+    end
+
+    assign table_enable = table_run | table_shift;
+
+    dse_clock_gate u_table_gate (
+        .clk(clk),
+        .enable(table_enable),
+        .test_enable(scan_en),
+        .gated_clk(table_clk)
+    );
+
+    assign table_product = table_scale * table_constant;
+
+    // The chain shifts once more than it has entries, in the first cycle of the run, so that stale product
+    // falls off the far end.
+    always @(posedge table_clk) begin
+        table_scale <= active_scale;
+        table_constant <= constant_next;
+        table_entry <= {table_entry[19*6-1:0], table_product[32:14]};
+    end
+
+    // angles per iteration, with T_i = 2^(16-i) from iteration 6 on
+    wire [21:0] half_turn;
+    wire [22*16-1:0] angle;
+
+    assign half_turn = {3'd0, table_entry[19*6 +: 19]};
+
+    generate
+        for (i = 0; i < 6; i = i + 1) begin : table_angle
+            assign angle[22*i +: 22] = {3'd0, table_entry[19*(5-i) +: 19]};
+        end
+        for (i = 6; i < 16; i = i + 1) begin : shifted_angle
+            assign angle[22*i +: 22] = {6'd0, table_scale >> (i - 2)};
+        end
+    endgenerate
+
+    // input vector: four-lane sum or one lane
+    reg                vector_valid;
+    reg                vector_is_sum;
+    reg signed [33:0]  vector_x;
+    reg signed [33:0]  vector_y;
+    wire [34*4-1:0]    wide_x;
+    wire [34*4-1:0]    wide_y;
+    reg signed [33:0]  single_x;
+    reg signed [33:0]  single_y;
+    wire signed [33:0] total_x;
+    wire signed [33:0] total_y;
+    reg  [5:0]         stage_valid;
+    wire               cordic_enable;
+    wire               cordic_clk;
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : lane_extend
+            assign wide_x[34*i +: 34] = {{2{lane_x[32*i+31]}}, lane_x[32*i +: 32]};
+            assign wide_y[34*i +: 34] = {{2{lane_y[32*i+31]}}, lane_y[32*i +: 32]};
+        end
+    endgenerate
+
+    assign total_x = wide_x[33:0] + wide_x[67:34] + wide_x[101:68] + wide_x[135:102];
+    assign total_y = wide_y[33:0] + wide_y[67:34] + wide_y[101:68] + wide_y[135:102];
+
+    always @(*) begin
+        case (vector_lane)
+            2'd0:    single_x = wide_x[33:0];
+            2'd1:    single_x = wide_x[67:34];
+            2'd2:    single_x = wide_x[101:68];
+            default: single_x = wide_x[135:102];
+        endcase
+        case (vector_lane)
+            2'd0:    single_y = wide_y[33:0];
+            2'd1:    single_y = wide_y[67:34];
+            2'd2:    single_y = wide_y[101:68];
+            default: single_y = wide_y[135:102];
+        endcase
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            vector_valid <= 1'b0;
+            stage_valid <= 6'd0;
+        end else begin
+            vector_valid <= vector_load;
+            stage_valid <= {stage_valid[4:0], vector_valid};
+        end
+    end
+
+    assign cordic_enable = vector_load | vector_valid | (|stage_valid);
+
+    dse_clock_gate u_cordic_gate (
+        .clk(clk),
+        .enable(cordic_enable),
+        .test_enable(scan_en),
+        .gated_clk(cordic_clk)
+    );
+
+    always @(posedge cordic_clk) begin
+        vector_is_sum <= vector_sum;
+        if (vector_sum) begin
+            vector_x <= total_x;
+            vector_y <= total_y;
+        end else begin
+            vector_x <= single_x;
+            vector_y <= single_y;
+        end
+    end
+
+    // normalization: smallest right shift that brings both components into 17 bits
+    wire [16:0]        spread;
+    reg  [4:0]         shift;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [33:0] shifted_x;
+    wire signed [33:0] shifted_y;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [19:0] short_x;
+    wire signed [19:0] short_y;
+    wire               vector_zero;
+    integer            j;
+
+    generate
+        for (i = 0; i < 17; i = i + 1) begin : sign_spread
+            assign spread[i] = (vector_x[16+i] ^ vector_x[33]) | (vector_y[16+i] ^ vector_y[33]);
+        end
+    endgenerate
+
+    always @(*) begin
+        shift = 5'd0;
+        for (j = 0; j < 17; j = j + 1) begin
+            if (spread[j]) begin
+                shift = j[4:0] + 5'd1;
+            end
+        end
+    end
+
+    assign shifted_x = vector_x >>> shift;
+    assign shifted_y = vector_y >>> shift;
+    // the shifted components fit 17 bits, so their low 20 bits are already sign-extended
+    assign short_x = shifted_x[19:0];
+    assign short_y = shifted_y[19:0];
+    assign vector_zero = (vector_x == 34'sd0) & (vector_y == 34'sd0);
+
+    // quadrant correction
+    reg signed [19:0] start_x;
+    reg signed [19:0] start_y;
+    reg signed [21:0] start_z;
+
+    always @(*) begin
+        if (!vector_x[33]) begin
+            start_x = short_x;
+            start_y = short_y;
+            start_z = 22'sd0;
+        end else if (!vector_y[33]) begin
+            start_x = short_y;
+            start_y = -short_x;
+            start_z = half_turn;
+        end else begin
+            start_x = -short_y;
+            start_y = short_x;
+            start_z = -half_turn;
+        end
+    end
+
+    always @(posedge cordic_clk) begin
+        if (vector_valid & vector_is_sum) begin
+            sum_shift <= shift;
+        end
+    end
+
+    // CORDIC pipeline: stage s holds the input of iteration 3s, stage 6 the result of iteration 15
+    reg [20*7-1:0] stage_x;
+    reg [20*6-1:0] stage_y;
+    reg [22*7-1:0] stage_z;
+    reg [6:0]      stage_zero;
+    wire [20*16-1:0] iteration_x;
+    wire [20*15-1:0] iteration_y;
+    wire [22*16-1:0] iteration_z;
+
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : iteration
+            wire signed [19:0] x_in;
+            wire signed [19:0] y_in;
+            wire signed [21:0] z_in;
+            wire signed [19:0] y_step;
+            wire               y_positive;
+
+            if (i % 3 == 0) begin : from_stage
+                assign x_in = stage_x[20*(i/3) +: 20];
+                assign y_in = stage_y[20*(i/3) +: 20];
+                assign z_in = stage_z[22*(i/3) +: 22];
+            end else begin : from_iteration
+                assign x_in = iteration_x[20*(i-1) +: 20];
+                assign y_in = iteration_y[20*(i-1) +: 20];
+                assign z_in = iteration_z[22*(i-1) +: 22];
+            end
+
+            assign y_positive = ~y_in[19];
+            assign y_step = y_in >>> i;
+            assign iteration_x[20*i +: 20] = y_positive ? x_in + y_step : x_in - y_step;
+            assign iteration_z[22*i +: 22] = y_positive ? z_in + angle[22*i +: 22] : z_in - angle[22*i +: 22];
+
+            if (i < 15) begin : y_path
+                wire signed [19:0] x_step;
+
+                assign x_step = x_in >>> i;
+                assign iteration_y[20*i +: 20] = y_positive ? y_in - x_step : y_in + x_step;
+            end
+        end
+    endgenerate
+
+    integer s;
+
+    always @(posedge cordic_clk) begin
+        stage_x[19:0] <= start_x;
+        stage_y[19:0] <= start_y;
+        stage_z[21:0] <= start_z;
+        stage_zero[0] <= vector_zero;
+        for (s = 1; s < 6; s = s + 1) begin
+            stage_x[20*s +: 20] <= iteration_x[20*(3*s-1) +: 20];
+            stage_y[20*s +: 20] <= iteration_y[20*(3*s-1) +: 20];
+            stage_z[22*s +: 22] <= iteration_z[22*(3*s-1) +: 22];
+            stage_zero[s] <= stage_zero[s-1];
+        end
+        stage_x[20*6 +: 20] <= iteration_x[20*15 +: 20];
+        stage_z[22*6 +: 22] <= iteration_z[22*15 +: 22];
+        stage_zero[6] <= stage_zero[5];
+    end
+
+    assign steer_angle = stage_z[22*4 +: 22];
+    assign steer_zero = stage_zero[4];
+    assign final_x = stage_x[20*6 +: 20];
+    assign final_angle = stage_z[22*6 +: 22];
+    assign final_zero = stage_zero[6];
+
+endmodule

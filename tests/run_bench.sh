@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Builds the testbench with Verilator and runs the named cases of tests/cases, or all of them
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build/verif/bench}
+period_ns=12.5
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+runs=${*:-workload gaps config spacing margin zero framing reset lines random}
+
+# DESIGN may name other files, such as a gate netlist
+if [ -z "${DESIGN:-}" ]; then
+  for json in design.json designs/dse.json; do
+    if [ -f "$json" ]; then
+      DESIGN=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$json")
+      break
+    fi
+  done
+fi
+design=${DESIGN:-$(ls rtl/*.v rtl/*.sv 2>/dev/null)}
+if [ -z "$design" ]; then
+  echo "no design files"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# Build
+mkdir -p "$build"
+start=$(date +%s)
+if ! verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      -DFUNCTIONAL -DUNIT_DELAY=#0 --top-module dse_tb -Mdir "$build/obj" -o dse_tb \
+      -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
+      tb/models/*.v $design tb/dse_tb.sv > "$build/build.log" 2>&1; then
+  tail -20 "$build/build.log"
+  echo "build failed, see $build/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "built in $(( $(date +%s) - start )) s"
+
+# Runs
+passed=0
+failed=0
+for run in $runs; do
+  log=$build/$run.log
+  begin=$(date +%s.%N)
+  timeout 300 "$build/obj/dse_tb" +test="$run" +period_ns=$period_ns > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $begin" | bc)
+  # Verilator's own closing lines start with "- "
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|%Fatal" "$log"; then
+    passed=$((passed + 1))
+    printf "pass  %-9s %6.2f s  %s\n" "$run" "$seconds" "$(grep FIGURE "$log" | tr '\n' ' ')"
+  else
+    failed=$((failed + 1))
+    printf "FAIL  %-9s %6.2f s  %s\n" "$run" "$seconds" "$(grep -v '^- ' "$log" | tail -n 2 | head -n 1)"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
