@@ -1,7 +1,7 @@
 // Phase unit at the centre of the block. It sums the four lane correlations (or takes one lane for the final
 // vectors), normalizes the vector to 17 bits with a quadrant correction, and runs a vectoring CORDIC of three
 // iterations a cycle whose angle path adds k times the arctangent constants, so it gives k times the phase.
-// The angle table is rebuilt after every accepted kernel by one shared multiplier, outside the loop.
+// The angle table is rebuilt after every accepted kernel by one shared shift-and-add multiplier.
 
 module dse_phase (
     input  wire                clk,
@@ -24,66 +24,99 @@ module dse_phase (
 
     genvar i;
 
-    // angle table sequence: h, then a0 to a5
-    reg         table_run;
-    reg [2:0]   table_count;
-    reg         table_shift;
-    reg [16:0]  table_constant;
-    reg [15:0]  table_scale;
+    // Angle table: h, then a0 to a5, each k times its constant by radix-4 shift and add, most significant
+    // digit first. A run takes 63 cycles, and the table is first needed about 100 cycles after it starts.
+    reg            table_load;
+    reg            table_run;
+    reg [2:0]      table_index;
+    reg [3:0]      table_digit;
+    reg [15:0]     table_scale;
+    reg [17:0]     table_triple;
+    reg [30:0]     table_sum;
     reg [19*7-1:0] table_entry;
-    reg [16:0]  constant_next;
-    wire        table_enable;
-    wire        table_clk;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [32:0] table_product;
-    /* verilator lint_on UNUSEDSIGNAL */
+    reg [17:0]     table_constant;
+    reg [17:0]     table_multiple;
+    wire [1:0]     digit;
+    wire [32:0]    table_base;
+    wire [32:0]    table_next;
+    wire           table_done;
+    wire           table_clk;
+    wire           entry_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            table_load <= 1'b0;
             table_run <= 1'b0;
-            table_count <= 3'd0;
-            table_shift <= 1'b0;
+            table_index <= 3'd0;
+            table_digit <= 4'd0;
         end else begin
-            if (kernel_accept) begin
+            table_load <= kernel_accept;
+            if (table_load) begin
                 table_run <= 1'b1;
-                table_count <= 3'd0;
+                table_index <= 3'd0;
+                table_digit <= 4'd8;
             end else if (table_run) begin
-                table_run <= (table_count != 3'd6);
-                table_count <= table_count + 3'd1;
+                if (table_digit == 4'd0) begin
+                    table_run <= (table_index != 3'd6);
+                    table_index <= table_index + 3'd1;
+                    table_digit <= 4'd8;
+                end else begin
+                    table_digit <= table_digit - 4'd1;
+                end
             end
-            table_shift <= table_run;
         end
     end
 
     always @(*) begin
-        case (table_count)
-            3'd0:    constant_next = 17'd102944;
-            3'd1:    constant_next = 17'd51472;
-            3'd2:    constant_next = 17'd30386;
-            3'd3:    constant_next = 17'd16055;
-            3'd4:    constant_next = 17'd8150;
-            3'd5:    constant_next = 17'd4091;
-            default: constant_next = 17'd2047;
+        case (table_index)
+            3'd0:    table_constant = 18'd102944;
+            3'd1:    table_constant = 18'd51472;
+            3'd2:    table_constant = 18'd30386;
+            3'd3:    table_constant = 18'd16055;
+            3'd4:    table_constant = 18'd8150;
+            3'd5:    table_constant = 18'd4091;
+            default: table_constant = 18'd2047;
         endcase
     end
 
-    assign table_enable = table_run | table_shift;
+    assign digit = table_constant[2*table_digit +: 2];
+
+    always @(*) begin
+        case (digit)
+            2'd0:    table_multiple = 18'd0;
+            2'd1:    table_multiple = {2'd0, table_scale};
+            2'd2:    table_multiple = {1'b0, table_scale, 1'b0};
+            default: table_multiple = table_triple;
+        endcase
+    end
+
+    assign table_base = (table_digit == 4'd8) ? 33'd0 : {table_sum, 2'b00};
+    assign table_next = table_base + {15'd0, table_multiple};
+    assign table_done = table_run & (table_digit == 4'd0);
 
     dse_clock_gate u_table_gate (
         .clk(clk),
-        .enable(table_enable),
+        .enable(table_load | table_run),
         .test_enable(scan_en),
         .gated_clk(table_clk)
     );
 
-    assign table_product = table_scale * table_constant;
+    dse_clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(table_done),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+    );
 
-    // The chain shifts once more than it has entries, in the first cycle of the run, so that stale product
-    // falls off the far end.
+    // the scale is stable from the cycle after the accept until the next accept
     always @(posedge table_clk) begin
         table_scale <= active_scale;
-        table_constant <= constant_next;
-        table_entry <= {table_entry[19*6-1:0], table_product[32:14]};
+        table_triple <= {2'd0, active_scale} + {1'b0, active_scale, 1'b0};
+        table_sum <= table_next[30:0];
+    end
+
+    always @(posedge entry_clk) begin
+        table_entry <= {table_entry[19*6-1:0], table_next[32:14]};
     end
 
     // angles per iteration, with T_i = 2^(16-i) from iteration 6 on

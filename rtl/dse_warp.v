@@ -111,33 +111,30 @@ module dse_warp (
             wire signed [11:0] first_q;
             wire signed [11:0] second_i;
             wire signed [11:0] second_q;
-            wire signed [12:0] difference_i;
-            wire signed [12:0] difference_q;
+            wire signed [8:0]  first_weight;
+            wire signed [8:0]  second_weight;
             /* verilator lint_off UNUSEDSIGNAL */
-            wire signed [21:0] step_i;
-            wire signed [21:0] step_q;
+            wire signed [20:0] blend_i;
+            wire signed [20:0] blend_q;
             /* verilator lint_on UNUSEDSIGNAL */
-            wire signed [11:0] warp_i;
-            wire signed [11:0] warp_q;
 
             assign first_i = post_previous[23:12];
             assign first_q = post_previous[11:0];
             assign second_i = post_data[23:12];
             assign second_q = post_data[11:0];
-            assign difference_i = second_i - first_i;
-            assign difference_q = second_q - first_q;
-            assign step_i = difference_i * $signed({1'b0, fraction});
-            assign step_q = difference_q * $signed({1'b0, fraction});
 
-            // the interpolated value lies between the two samples, so 12 bits hold it
-            assign warp_i = first_i + step_i[19:8];
-            assign warp_q = first_q + step_q[19:8];
+            // a + ((b - a) f >>> 8) is computed as (a (255 - f) + a + b f) >>> 8, which is the same value
+            // but needs one adder tree instead of a subtractor, a multiplier and an adder in series
+            assign first_weight = {1'b0, ~fraction};
+            assign second_weight = {1'b0, fraction};
+            assign blend_i = first_i * first_weight + $signed({{9{first_i[11]}}, first_i}) + second_i * second_weight;
+            assign blend_q = first_q * first_weight + $signed({{9{first_q[11]}}, first_q}) + second_q * second_weight;
 
             always @(posedge capture_clk) begin
                 post_data <= post_read_data[24*q +: 24];
                 pre_data <= pre_read_data[24*q +: 24];
                 post_previous <= post_data;
-                warp <= {warp_i, warp_q};
+                warp <= {blend_i[19:8], blend_q[19:8]};
             end
 
             assign warp_sample[24*q +: 24] = warp;
