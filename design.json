@@ -54,7 +54,8 @@
       "+test=framing",
       "+test=reset",
       "+test=lines",
-      "+test=random"
+      "+test=random",
+      "+test=bypass"
     ]
   },
   "spec": "doc/plan.rst",

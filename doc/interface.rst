@@ -226,7 +226,14 @@ Scan
 With ``scan_mode`` and ``scan_en`` high, ``test_clk`` clocks every flip-flop and the eight chains shift from
 ``scan_in[i]`` to ``scan_out[i]``. The memories are not in the chains, and their chip selects are inactive
 during shift. With ``scan_mode`` high the reset synchroniser is bypassed, so ``rst_n`` acts directly. Capture
-runs on ``clk`` with ``scan_en`` low. The tester stops both clocks while it changes ``scan_en``. The chains
+runs on ``clk`` with ``scan_en`` low. The tester stops both clocks while it changes ``scan_en``.
+
+With ``scan_mode`` high and ``scan_en`` low the block works as in functional use, except that the reset acts
+without the synchroniser. The word in the first cycle with ``rst_n`` high is then accepted, and no cycle is
+lost. ``rst_n`` must rise at least a quarter period before the rising edge that ends that cycle.
+
+``scan_out`` is 0 whenever ``scan_mode`` is low, because each chain's last flip-flop reaches its pin through
+a gate that ``scan_mode`` opens. The chains
 and their lengths are listed in the specification, section Scan.
 
 Revisions

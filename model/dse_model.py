@@ -12,7 +12,10 @@ TILE_MARGIN = 8
 
 SLOT_CYCLES = 352
 LATENCY_CYCLES = 347
+
+# Cycles after the release in which words are lost: two behind the synchroniser, none when scan_mode bypasses it
 IGNORED_AFTER_RESET = 2
+IGNORED_AFTER_BYPASSED_RESET = 0
 
 DEFAULT_SCALE = 10430
 ATAN_TABLE = (51472, 30386, 16055, 8150, 4091, 2047, 1024, 512,
@@ -226,9 +229,10 @@ def process_kernel(pre, post, scale, seed, line_start, step_clamp=False):
 class Engine:
     """Cycle-by-cycle state of the block: framing, spacing, configuration, banks, tracker and results."""
 
-    def __init__(self, step_clamp=False, threshold_hold=False):
+    def __init__(self, step_clamp=False, threshold_hold=False, scan_mode=False):
         self.step_clamp = step_clamp
         self.threshold_hold = threshold_hold
+        self.ignored_after_reset = IGNORED_AFTER_BYPASSED_RESET if scan_mode else IGNORED_AFTER_RESET
         self.results = []
         self.kernels = 0
         # The block is taken to be in reset before cycle 0
@@ -262,7 +266,7 @@ class Engine:
             self.released_cycles = 0
             return
         self.released_cycles += 1
-        if self.released_cycles <= IGNORED_AFTER_RESET or not in_valid:
+        if self.released_cycles <= self.ignored_after_reset or not in_valid:
             return
         self.take_word(cycle, in_data)
 
@@ -352,9 +356,13 @@ class Engine:
         self.results.append(Result(cycle + LATENCY_CYCLES, cycle, data, kernel))
 
 
-def run(stimulus, step_clamp=False, threshold_hold=False):
-    """Results of a stimulus given as (rst_n, in_valid, in_data) per cycle, from cycle 0."""
-    engine = Engine(step_clamp, threshold_hold)
+def run(stimulus, step_clamp=False, threshold_hold=False, scan_mode=False):
+    """Results of a stimulus given as (rst_n, in_valid, in_data) per cycle, from cycle 0.
+
+    scan_mode is held for the whole stimulus, with scan_en low, so the block runs on clk with rst_n acting
+    directly.
+    """
+    engine = Engine(step_clamp, threshold_hold, scan_mode)
     for cycle, (rst_n, in_valid, in_data) in enumerate(stimulus):
         engine.step(cycle, rst_n, in_valid, in_data)
     return engine.results

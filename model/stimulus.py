@@ -95,10 +95,11 @@ class Stream:
     """Input stream, one (rst_n, in_valid, in_data) entry per cycle.
 
     Bits that the block ignores (in_data while in_valid is low, reserved bits) carry
-    random values from the stream's own generator.
+    random values from the stream's own generator. scan_mode is held for the whole stream.
     """
 
-    def __init__(self, seed=1):
+    def __init__(self, seed=1, scan_mode=False):
+        self.scan_mode = scan_mode
         self.cycles = []
         self.rng = np.random.default_rng(seed)
         self.marks = {}

@@ -222,6 +222,17 @@ def test_words_in_the_two_cycles_after_reset_are_ignored():
     assert run(stream.cycles) == []
 
 
+def test_bypassed_reset_accepts_the_first_cycle():
+    # With scan_mode high, a kernel from the first cycle with rst_n high is whole
+    pre, post = small_kernel()
+    stream = Stream(scan_mode=True)
+    stream.reset(2)
+    last = stream.kernel(pre, post)
+    stream.idle(400)
+    assert [r.last_cycle for r in run(stream.cycles, scan_mode=True)] == [last]
+    assert run(stream.cycles) == []
+
+
 def test_reset_kills_results_in_flight():
     pre, post = small_kernel()
     stream = Stream()

@@ -37,7 +37,8 @@ module dse_tb;
     .out_data  (out_data)
   );
 
-  // Case files
+  // Case files: {rst_n, in_valid, scan_mode, 5'b0, in_data} for each cycle, {cycle, last word's cycle, out_data}
+  // for each result
   reg [111:0] stimulus [0:MAX_CYCLES-1];
   reg [127:0] expected [0:MAX_RESULTS-1];
 
@@ -97,9 +98,9 @@ module dse_tb;
       $readmemh($sformatf("tests/cases/%0s.stim", test), stimulus);
       $readmemh($sformatf("tests/cases/%0s.exp", test), expected);
 
-      // A word with the unused bits 109:104 set ends each file
+      // A word with the unused bits 108:104 set ends each file
       cycles = 0;
-      while (cycles < MAX_CYCLES && stimulus[cycles][109:104] == 6'b0)
+      while (cycles < MAX_CYCLES && stimulus[cycles][108:104] == 5'b0)
         cycles = cycles + 1;
       results = 0;
       while (results < MAX_RESULTS && expected[results] != {128{1'b1}})
@@ -124,7 +125,7 @@ module dse_tb;
       end
 
       if (checking) begin
-        if (scan_out !== 8'b0)
+        if (scan_mode == 1'b0 && scan_out !== 8'b0)
           fail($sformatf("scan_out is %b in functional mode", scan_out));
 
         due = next_due < results && expected[next_due][127:96] == cycle;
@@ -198,7 +199,10 @@ module dse_tb;
 
   task run_case;
     begin
-      $display("test %0s: %0d cycles, %0d results, clk period %0.3f ns", test, cycles, results, period_ns);
+      // scan_mode is static for the whole run, from the case's first word
+      scan_mode = stimulus[0][109];
+      $display("test %0s: %0d cycles, %0d results, clk period %0.3f ns, scan_mode %b", test, cycles, results,
+               period_ns, scan_mode);
 
       // Cycle t runs from the rising edge at t * period to the next one
       fork

@@ -2,6 +2,7 @@
 """Writes the bench's stimulus and expected results, tests/cases/NAME.stim and NAME.exp."""
 
 import argparse
+import contextlib
 import os
 import sys
 
@@ -13,8 +14,9 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from dse_model import (DEFAULT_SCALE, FINAL_ITERATIONS, LATENCY_CYCLES, SLOT_CYCLES,  # noqa: E402
                        STEERING_ITERATIONS, angle_table, cordic, lane_sum, normalize, revision_flags,
                        run, unpack_result)
-from dse_model import pack_sample  # noqa: E402
-from stimulus import Stream, constant_kernel, echo_kernel, scale_for  # noqa: E402
+import dse_model  # noqa: E402
+from dse_model import pack_sample, process_kernel  # noqa: E402
+from stimulus import Stream, constant_kernel, echo_kernel, scale_for, split_samples  # noqa: E402
 
 SCALE = {4: scale_for(4.0), 6: scale_for(6.0), 8: scale_for(8.0)}
 STIM_SENTINEL = "f" * 28
@@ -24,8 +26,8 @@ EXP_SENTINEL = "f" * 32
 class Case:
     """A stream with its own echo generator and the bookkeeping of one bench run."""
 
-    def __init__(self, seed):
-        self.stream = Stream(seed)
+    def __init__(self, seed, scan_mode=False):
+        self.stream = Stream(seed, scan_mode)
         self.rng = np.random.default_rng(seed + 1000)
         self.last = None
         self.checks = []
@@ -91,12 +93,104 @@ def rounding_kernel(rng, target):
                      "elevational": z[2] + z[3] - z[0] - z[1]}[name]
         if value % modulus == wanted:
             break
+    return constant_words(pre, post) + (scale,)
+
+
+def constant_words(pre, post):
+    """Kernel words with sample pre[q] and post[q] in every word of quadrant q."""
     pre_word = 0
     post_word = 0
     for q in range(4):
         pre_word |= pack_sample(*pre[q]) << (24 * q)
         post_word |= pack_sample(*post[q]) << (24 * q)
-    return [pre_word] * 96, [post_word] * 192, scale
+    return [pre_word] * 96, [post_word] * 192
+
+
+# Sensitive kernels
+# The searches below keep kernels whose result changes when one internal decision is taken the other way, so
+# that the bench sees that decision. Each variant replaces one function of the model while a kernel is rerun.
+
+def cordic_without_top_step(x0, y0, angles, half_pi, iterations):
+    """The CORDIC with bit 17 of x left out of y's update in iteration 7 when y is negative."""
+    if x0 == 0 and y0 == 0:
+        return 0, 0
+    if x0 >= 0:
+        x, y, z = x0, y0, 0
+    elif y0 >= 0:
+        x, y, z = y0, -x0, half_pi
+    else:
+        x, y, z = -y0, x0, -half_pi
+    for i in range(iterations):
+        x_step = x >> i
+        if i == 7 and y < 0:
+            x_step &= ~(1 << 10)
+        if y >= 0:
+            x, y, z = x + (y >> i), y - x_step, z + angles[i]
+        else:
+            x, y, z = x - (y >> i), y + x_step, z - angles[i]
+    return x, z
+
+
+def normalize_other_way(x, y):
+    """Normalization with shifts 0 and 1 swapped where y alone fits 17 bits."""
+    xs, ys, n = normalize(x, y)
+    if (x or y) and n <= 1 and -65536 <= y <= 65535:
+        n = 1 - n
+        xs, ys = x >> n, y >> n
+    return xs, ys, n
+
+
+@contextlib.contextmanager
+def model_variant(name, function):
+    original = getattr(dse_model, name)
+    setattr(dse_model, name, function)
+    try:
+        yield
+    finally:
+        setattr(dse_model, name, original)
+
+
+def kernel_result(pre_words, post_words, scale):
+    kernel = process_kernel(split_samples(pre_words), split_samples(post_words), scale, 0, True)
+    return kernel["axial"], kernel["lateral"], kernel["elevational"], kernel["magnitude"], kernel["margin"]
+
+
+def sensitive(pre_words, post_words, scale, name, function):
+    plain = kernel_result(pre_words, post_words, scale)
+    with model_variant(name, function):
+        return kernel_result(pre_words, post_words, scale) != plain
+
+
+def cordic_top_kernel(rng, vector):
+    """Constant kernel whose sum or lane vector drives the CORDIC's x past 2^17 by iteration 7.
+
+    That takes a normalized vector near the top of its window at a phase near 45 degrees in its quadrant,
+    which speckle seldom gives.
+    """
+    while True:
+        pre = [tuple(int(v) for v in rng.integers(-300, 300, 2)) for _ in range(4)]
+        post = [tuple(int(v) for v in rng.integers(-300, 300, 2)) for _ in range(4)]
+        lanes = [(96 * (p[0] * w[0] + p[1] * w[1]), 96 * (p[1] * w[0] - p[0] * w[1])) for p, w in zip(pre, post)]
+        vectors = [lane_sum(lanes)] if vector == "sum" else lanes
+        if not any(x * x + y * y >= 80000 ** 2 for x, y, _ in (normalize(*v) for v in vectors)):
+            continue
+        pre_words, post_words = constant_words(pre, post)
+        scale = int(rng.integers(1, 65536))
+        if sensitive(pre_words, post_words, scale, "cordic", cordic_without_top_step):
+            return pre_words, post_words, scale
+
+
+def weak_kernel(rng, shift_bits):
+    """Speckle at amplitude 8 to 20 whose final sum normalizes by shift_bits (0 or 1), and whose result
+    changes when the normalization takes the other of shifts 0 and 1."""
+    while True:
+        amplitude = float(rng.uniform(8, 20))
+        pre_words, post_words = echo_kernel(rng, float(rng.uniform(-1, 1)), amplitude=amplitude)
+        kernel = process_kernel(split_samples(pre_words), split_samples(post_words), DEFAULT_SCALE, 0, True)
+        if normalize(*lane_sum(kernel["lanes"]))[2] != shift_bits:
+            continue
+        if sensitive(pre_words, post_words, DEFAULT_SCALE, "normalize", normalize_other_way):
+            return pre_words, post_words
 
 
 # Runs
@@ -263,7 +357,18 @@ def case_zero():
             pre, post, scale = rounding_kernel(case.rng, (target, below))
             case.stream.config(scale, True)
             case.send((pre, post))
-    case.checks.append(("results", 21))
+
+    # CORDIC x above 2^17, in a steering pass and in a lane's final vector
+    for vector in ("sum", "lane"):
+        pre, post, scale = cordic_top_kernel(case.rng, vector)
+        case.stream.config(scale, True)
+        case.send((pre, post))
+
+    # weak echoes, whose sums normalize by 0 and 1
+    for shift_bits in (0, 0, 1, 1):
+        case.stream.config(DEFAULT_SCALE, True)
+        case.send(weak_kernel(case.rng, shift_bits))
+    case.checks.append(("results", 27))
     case.checks.append(("magnitude_zero", [1, 3, 6]))
     return case.finish()
 
@@ -454,6 +559,47 @@ def case_random():
     return case.finish()
 
 
+def case_bypass():
+    # scan_mode high and scan_en low: the block runs on clk, and rst_n acts without the synchroniser
+    case = Case(110, scan_mode=True)
+    case.stream.reset(2)
+
+    # a kernel from the first cycle with rst_n high
+    case.send(case.echoes(0.6))
+    case.send(case.echoes(0.9), case.slot_inserts(64))
+
+    # mid-kernel with a result in flight, then a configuration word in the first cycle
+    case.send(case.echoes(1.1))
+    pre, _ = case.echoes(0.0)
+    case.words("pre", pre[:50])
+    case.stream.pad_to(case.last + 120)
+    case.stream.reset(2)
+    case.stream.config(SCALE[6], False)
+    case.last = None
+    case.send(case.echoes(1.0, 6))
+    case.send(case.echoes(1.2, 6))
+
+    # in the cycle after a last word, then an early kernel that is not an overrun
+    case.send(case.echoes(1.3, 6))
+    case.stream.reset(2)
+    case.last = None
+    case.send(case.echoes(0.3))
+
+    # in the cycle of a result, then a post word in the first cycle
+    case.send(case.echoes(0.1))
+    case.stream.pad_to(case.last + LATENCY_CYCLES)
+    case.stream.reset(2)
+    case.stream.post(pre[3])
+    case.last = None
+    case.send(case.echoes(-0.5))
+    case.send(case.echoes(-0.2), case.slot_inserts(64), last_at=case.last + SLOT_CYCLES)
+    case.checks.append(("line_start", [1, 0, 1, 0, 1, 1, 0]))
+    case.checks.append(("framing", [0, 0, 0, 0, 0, 1, 0]))
+    case.checks.append(("scale", [DEFAULT_SCALE, DEFAULT_SCALE, SCALE[6], SCALE[6], DEFAULT_SCALE,
+                                  DEFAULT_SCALE, DEFAULT_SCALE]))
+    return case.finish()
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -465,6 +611,7 @@ CASES = {
     "reset": case_reset,
     "lines": case_lines,
     "random": case_random,
+    "bypass": case_bypass,
 }
 
 
@@ -488,12 +635,13 @@ def check(name, case, results):
             raise SystemExit("%s: %s is %s, intended %s" % (name, kind, seen, value))
 
 
-def write(directory, name, cycles, results, revision):
+def write(directory, name, cycles, results, revision, scan_mode):
     header = "// generated by tests/make_cases.py (run %s, revision %s)\n" % (name, revision)
     with open(os.path.join(directory, name + ".stim"), "w") as stim:
         stim.write(header)
+        # {rst_n, in_valid, scan_mode, 5'b0, in_data}, and all ones after the last cycle
         for rst_n, in_valid, in_data in cycles:
-            stim.write("%028x\n" % ((rst_n << 111) | (in_valid << 110) | in_data))
+            stim.write("%028x\n" % ((rst_n << 111) | (in_valid << 110) | (int(scan_mode) << 109) | in_data))
         stim.write(STIM_SENTINEL + "\n")
     with open(os.path.join(directory, name + ".exp"), "w") as expected:
         expected.write(header)
@@ -528,11 +676,11 @@ def main():
     for name in args.names or CASES:
         case = CASES[name]()
         cycles = case.stream.cycles
-        results = run(cycles, step_clamp, threshold_hold)
+        results = run(cycles, step_clamp, threshold_hold, case.stream.scan_mode)
         assert all(r.cycle < len(cycles) for r in results)
         if args.revision == "A":
             check(name, case, results)
-        write(args.out, name, cycles, results, args.revision)
+        write(args.out, name, cycles, results, args.revision, case.stream.scan_mode)
         if args.list:
             os.makedirs(args.list, exist_ok=True)
             listing(os.path.join(args.list, name + ".txt"), results)

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build/verif/bench}
 period_ns=12.5
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-runs=${*:-workload gaps config spacing margin zero framing reset lines random}
+runs=${*:-$(python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')}
 
 # DESIGN may name other files, such as a gate netlist
 if [ -z "${DESIGN:-}" ]; then
@@ -27,7 +27,7 @@ fi
 # Build
 mkdir -p "$build"
 start=$(date +%s)
-if ! verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
       -DFUNCTIONAL -DUNIT_DELAY=#0 --top-module dse_tb -Mdir "$build/obj" -o dse_tb \
       -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
       tb/models/*.v $design tb/dse_tb.sv > "$build/build.log" 2>&1; then
