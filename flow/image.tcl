@@ -1,0 +1,21 @@
+# Layout picture of the placed block: cell density, macros and keep-outs
+read_db $::env(BUILD_DIR)/5_place.odb
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Tracks/*" visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_heatmap Placement GridX 40
+gui::set_heatmap Placement GridY 40
+
+# The offscreen renderer writes an image only for an explicit area.
+save_image -area $area -resolution [expr {([lindex $area 2] - [lindex $area 0]) / 560}] $::env(BUILD_DIR)/reports/place.png

@@ -1,0 +1,58 @@
+# Views, corners and constraints for every OpenROAD stage
+source flow/platform.tcl
+source flow/settings.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $thread_count
+
+# run-time SRAM views
+# The kit's Liberty gives addr0, addr1 and wmask0 a 0.04 ns transition limit that no driver meets at ss, and repair
+# stops on it. The flow reads a copy without it, and the SDC's own limit holds those pins.
+# Each corner gets its own copy under its own library name, since one library can't be read into two corners.
+file mkdir $build/views
+foreach master $sram_masters {
+  set in [open $sram_dir/lib/${master}_TT_1p8V_25C.lib]
+  set text [read $in]
+  close $in
+  regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text {} text
+  foreach corner $flow_corners {
+    set out [open $build/views/${master}_$corner.lib w]
+    puts -nonewline $out [regsub {library\s*\(\s*(\w+)\s*\)} $text "library (\\1_$corner)"]
+    close $out
+  }
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+  read_lef $sram_dir/lef/$master.lef
+}
+
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+  read_liberty -corner $corner $corner_lib($corner)
+  foreach master $sram_masters {
+    read_liberty -corner $corner $build/views/${master}_$corner.lib
+  }
+}
+
+if {[info exists stage_input] && [file extension $stage_input] eq ".odb"} {
+  read_db $stage_input
+} elseif {[info exists stage_input]} {
+  read_verilog $stage_input
+  link_design $::env(TOP)
+}
+
+if {[info exists stage_input]} {
+  # The SDC's messages are kept, so the CI check can fail on a name that matches nothing.
+  if {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+  }
+  utl::teeStringBegin
+  read_sdc constraints/$mode.sdc
+  set sdc_messages [utl::teeStringEnd]
+  # Without a fanout limit, slew repair strings the scan enable's loads into one chain of buffers 20 deep.
+  set_max_fanout $max_fanout [current_design]
+  source $kit_dir/setRC.tcl
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met3
+}
