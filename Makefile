@@ -81,5 +81,19 @@ ci-flow: $(B)/4_place_global.odb
 	done
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
+# Landing checks, the README's test command
+SIGNOFF_CI := build/signoff-ci
+.PHONY: ci model-test signoff-function signoff-early
+ci: model-test signoff-function ci-flow signoff-early
+
+model-test:
+	python3 -m pytest -q model/
+
+signoff-function:
+	signoff run signoff/dse.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/function
+
+signoff-early: $(B)/4_place_global.odb
+	signoff run signoff/dse.toml --early $(B)/4_place_global.odb --out $(SIGNOFF_CI)/early
+
 clean:
 	rm -rf $(B)

@@ -262,3 +262,73 @@ covers the synchroniser and lets every clock gate's latch take its cleared enabl
 
 Every flip-flop is a scan flop, in 8 chains of nearly equal length, stitched by placement. The macros are
 outside the chains, and their chip selects are held inactive while ``scan_en`` is high.
+
+Size
+----
+
+The first synthesis at full size, with four lanes, gave 72,326 cells and 0.370 mm2 of standard cells, of which
+2,272 are flip-flops (flow commit 239daf0 on RTL ca242af). Global placement holds 77,128 cells with the scan
+flops and repair buffers. That is about twice the 38,000 cells that the requirements estimated, because the
+synthesis maps adders and multipliers for delay at the slow corner (a mapping for area gives about 34,500 cells,
+which miss the clock by about 3 ns). Two lanes would come nearer the estimate, but they need a 660-cycle slot
+and so miss the specification's throughput of 227,000 kernels per second, which needs the 352-cycle slot.
+``LANES`` is therefore 4, and no two-lane variant is built.
+
+Floorplan
+---------
+
+The outline follows from the measured standard-cell area at 44% starting utilization, counted as
+``initialize_floorplan -utilization`` counts it (cells plus macros over the core), and an aspect ratio of 1.6:1:
+
+==================================  =====================================
+Item                                Value
+==================================  =====================================
+standard cells at the start         0.385 mm2 (with scan flops)
+macros                              1.901 mm2 (four of each type)
+core                                2882.8 by 1800.6 um (1.601:1)
+die                                 2903.0 by 1821.9 um
+starting utilization                44.03%
+==================================  =====================================
+
+The macros stand in a north row (quadrants 0 and 1) and a south row (quadrants 2 and 3). From west to east each
+row holds a pre macro, a 60 um pair channel, a post macro, the centre gap, a post macro, a pair channel and a
+pre macro. The post macros flank the centre because they close the refinement loop. The read-data edge
+(``dout1``) of every macro faces the middle band, and the write-data edge (``din0``) faces a strip along the north
+or south core edge. The side edge with most read-address pins (``addr1``, ``csb1``) faces the centre, so the north
+row is mirrored about x (``MX``, and ``R180`` in the east half) and the east half about y (``MY`` in the south
+row). Each macro's read address is split over three edges. In R0 the pins lie as follows:
+
+=============  ================================  ==========================  =========================================
+Macro          Top edge (band)                   Right edge (centre side)    Bottom edge (strip)
+=============  ================================  ==========================  =========================================
+512x32 post    ``dout1``, ``addr1[1:0]``, clk1   ``addr1[6:2]``, ``csb1``    ``din0``, ``wmask0``, ``addr0[1:0]``,
+                                                                             ``addr1[8:7]``
+256x32 pre     ``dout1``, ``addr1[0]``, clk1     ``addr1[3:1]``, ``csb1``    ``din0``, ``wmask0``, ``addr0[0]``,
+                                                                             ``addr1[7:4]``, clk0
+=============  ================================  ==========================  =========================================
+
+The strips run between the macros' write edges and the north and south core edges. The middle band, 818 um high (498 to 1316 um), holds the logic. The input
+register is at its west end and the output register at its east end. Each lane sits under its own pair's
+read-data edges, and the phase unit, refinement unit and tracker sit at the centre. Pair channels, the centre
+gap's mouths and the strip mouths carry soft placement blockages, so the placer does not fill them with logic
+that would block the routes between the band and the strips.
+
+Every macro is placed with its read-data edge 0.6 to 1.6 um inside a 6.9 um routing tile, which widens the
+strips from the planned 60 um to between 70.7 and 78.5 um. ``in_`` pins are on the west edge and ``out_`` pins on the east edge, both
+centred on the band. Clock, reset and scan pins are on the south edge within the centre gap's width.
+
+Power grid
+----------
+
+Cells use met1 rails. Met4 straps 1.6 um wide at a 40 um pitch run north to south across the core except over
+the macros, and met5 straps 2.4 um wide at a 100 um pitch run west to east everywhere, with via4 down to the
+macros' met4 ``vccd1`` and ``vssd1`` pins. The block's supply pins are its met5 straps, and the drop is judged
+with feed points only at their west and east ends, where a parent's ring reaches the block.
+
+The drop budget is 3% of 1.8 V, 54 mV on each rail. At about 80 mW the block draws 44 mA a rail. A met5 strap
+fed at both ends with a uniform load drops most in its middle, by rho I L p / (8 H w) for a sheet resistance
+rho of 0.0285 ohm per square, a strap length L of 2.9 mm, a core height H of 1.8 mm, a pitch p and a width w.
+The band draws about 1.3 times the average current per strap, so with p = 100 um and w = 2.4 um the met5 drop
+is about 14 mV, a quarter of the budget, which leaves the rest for the vias, met4 and the rails. The met1 rails'
+own drop between met4 straps 40 um apart is a few microvolts. The met4 pitch is set by the pair channels
+rather than by the drop, because every row segment in a 60 um channel needs a strap of each net.
