@@ -43,8 +43,8 @@ First review
    * - 4
      - Interpolation needs two reads, so the loop came to 13 cycles, not 12.
      - moderate
-     - With the multiply out of the loop and one multiply-accumulate cycle the loop is 12 cycles, within the 14
-       allowed.
+     - With the multiply out of the loop the loop is 12 cycles in plan. Placement then showed that the complex
+       multiply and accumulation need two cycles at ss, so the built loop is 13 cycles, within the 14 allowed.
      - assertion in ``dse_refine`` (every bench run), loop measurement script
    * - 5
      - From the input register at the west pins to the east pre macros' write pins is up to 3.5 mm, too long

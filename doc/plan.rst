@@ -171,22 +171,24 @@ kernel-complete event decided, write stage 1                    1
 write stage 2 at the macros, active configuration copied        2
 start address of pass 1 in the read-address drivers             3
 pass 1 read cycles (address at the macro pins)                  4 to 105
-pass 1 first and last accumulation                              8, 108
-pass 2 read cycles                                              116 to 217
-pass 2 first and last accumulation                              120, 220
-pass 3 read cycles                                              228 to 329
-pass 3 last accumulation                                        332
-five final vectors leave the CORDIC                             340 to 344
-final combination, seed of the next kernel ready                345
-output register                                                 346
-``out_valid`` high at the pins                                  347
+pass 1 first and last accumulation                              9, 109
+pass 2 shift update                                             116
+pass 2 read cycles                                              117 to 218
+pass 2 first and last accumulation                              122, 222
+pass 3 shift update                                             229
+pass 3 read cycles                                              230 to 331
+pass 3 last accumulation                                        335
+five final vectors leave the CORDIC                             343 to 347
+final combination, seed of the next kernel ready                348
+output register                                                 349
+``out_valid`` high at the pins                                  350
 ==============================================================  ========
 
 In a pass, column c of quadrant q is read as 17 consecutive post samples from tile position ``8 + i`` on, at
 read cycles ``R + 17c`` to ``R + 17c + 16`` for the pass's first read cycle R. The interpolator pairs samples
 m and m + 1 of a column, so a pass takes 102 read cycles for 96 accumulations. The pre sample for position n
 is read two cycles after post sample n, so that both reach the lane together. The next kernel's first read
-comes at cycle 356 at the earliest, so the seed has 10 cycles in hand.
+comes at cycle 356 at the earliest, so the seed has 7 cycles in hand.
 
 Refinement loop
 ~~~~~~~~~~~~~~~
@@ -203,15 +205,19 @@ L + 3  CORDIC iterations 0 to 2
 L + 4  CORDIC iterations 3 to 5
 L + 5  CORDIC iterations 6 to 8
 L + 6  CORDIC iterations 9 to 11
-L + 7  shift update, margin limit (the step clamp joins here), start address into the read-address drivers
-L + 8  first read cycle, address at the macro pins
+L + 7  shift update, margin limit (the step clamp joins here), start address into the read-address generators
+L + 8  first read cycle, address at the macro pins, fraction registered at the lanes
 L + 9  read data of sample 0 captured at the read-data edge
 L + 10 read data of sample 1 captured
 L + 11 interpolation
-L + 12 complex multiply and accumulate, the first accumulation of the next pass
+L + 12 the four products of the complex multiply registered
+L + 13 accumulation, the first of the next pass
 =====  ==============================================================================================
 
-The loop takes 12 cycles, and the specification allows at most 14. An assertion in ``dse_refine`` bounds it.
+The loop takes 13 cycles, and the specification allows at most 14. The first placement showed that the complex
+multiply and the 32-bit accumulation do not fit one cycle at ss (run p2), so the products have their own
+register stage, which costs one cycle of the loop and three cycles of latency. An assertion in ``dse_refine``
+bounds the loop.
 
 Timing budgets
 --------------
@@ -231,7 +237,8 @@ register                               derate), which leaves about 5 ns, so the 
                                        read-data edge with no logic ahead of it
 input register to write pins           two register stages, the second at each macro's write edge; the longest leg
                                        runs about 3.5 mm along a strip, about 3 ns with repeaters
-loop cycle L + 1 and L + 7             lane to centre and centre to read-address drivers, registered at both ends
+loop cycle L + 1 and L + 7             lane to centre and centre to read-address generators, registered at both ends
+lane (L + 12, L + 13)                  the four products in one cycle, their sum with the accumulator in the next
 CORDIC                                 three iterations a cycle on 20 bits
 shift update (L + 7)                   keeps 3 ns of setup slack in revision A, for the step clamp of ECO 1
 macro address, mask and select pins    the Liberty allows 40 ps of transition, so each pin is driven from its own
@@ -251,7 +258,7 @@ mode ``scan_mode`` is 0 and ``scan_en`` is timed as an ordinary input. In the ``
 ``test_clk`` is defined.
 
 Each enable group has its own ``dse_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``, test enable on ``scan_en``):
-each lane, the CORDIC, the refinement unit, the tracker, the configuration registers, the tile writer's counters
+each lane's accumulators and its product register, the CORDIC, the angle table, the refinement unit, the tracker, the configuration registers, the tile writer's counters
 and the output register. The macro clock pins hang on the register tree, each ``clk1`` beside the registers that
 capture its read data and each ``clk0`` beside the write registers on its strip side.
 
@@ -267,11 +274,11 @@ Size
 ----
 
 The first synthesis at full size, with four lanes, gave 72,326 cells and 0.370 mm2 of standard cells, of which
-2,272 are flip-flops (flow commit 239daf0 on RTL ca242af). Global placement holds 77,128 cells with the scan
-flops and repair buffers. That is about twice the 38,000 cells that the requirements estimated, because the
-synthesis maps adders and multipliers for delay at the slow corner (a mapping for area gives about 34,500 cells,
-which miss the clock by about 3 ns). Two lanes would come nearer the estimate, but they need a 660-cycle slot
-and so miss the specification's throughput of 227,000 kernels per second, which needs the 352-cycle slot.
+2,272 are flip-flops (run p2). With the products registered in the lanes the multipliers map much smaller, and
+synthesis gives 60,759 cells, of which 2,733 are flip-flops and 20 are clock gates. That is well above the
+38,000 cells that the requirements estimated, because the synthesis maps adders and multipliers for speed at
+the slow corner. Two lanes would come nearer the estimate, but they need a 660-cycle slot and so miss the
+specification's throughput of 227,000 kernels per second, which needs the 352-cycle slot.
 ``LANES`` is therefore 4, and no two-lane variant is built.
 
 Floorplan

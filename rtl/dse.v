@@ -126,6 +126,7 @@ module dse (
     // shift-warp
     wire        read_load;
     wire [3:0]  read_start;
+    wire        fraction_load;
     wire [7:0]  read_fraction;
     wire        read_bank;
     wire        column_end;
@@ -141,6 +142,7 @@ module dse (
         .scan_en(scan_en),
         .read_load(read_load),
         .read_start(read_start),
+        .fraction_load(fraction_load),
         .read_fraction(read_fraction),
         .read_bank(read_bank),
         .column_end(column_end),
@@ -183,7 +185,7 @@ module dse (
     wire        vector_load;
     wire        vector_sum;
     wire [1:0]  vector_lane;
-    wire [21:0] steer_angle;
+    wire [13:0] steer_step;
     wire        steer_zero;
     wire [19:0] final_x;
     wire [21:0] final_angle;
@@ -201,7 +203,7 @@ module dse (
         .vector_load(vector_load),
         .vector_sum(vector_sum),
         .vector_lane(vector_lane),
-        .steer_angle(steer_angle),
+        .steer_step(steer_step),
         .steer_zero(steer_zero),
         .final_x(final_x),
         .final_angle(final_angle),
@@ -235,7 +237,7 @@ module dse (
         .seed_limited(seed_limited),
         .seed_clipped(seed_clipped),
         .line_index(line_index),
-        .steer_angle(steer_angle),
+        .steer_step(steer_step),
         .steer_zero(steer_zero),
         .final_x(final_x),
         .final_angle(final_angle),
@@ -243,6 +245,7 @@ module dse (
         .sum_shift(sum_shift),
         .read_load(read_load),
         .read_start(read_start),
+        .fraction_load(fraction_load),
         .read_fraction(read_fraction),
         .read_bank(read_bank),
         .column_end(column_end),

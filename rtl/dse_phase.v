@@ -14,7 +14,7 @@ module dse_phase (
     input  wire                vector_load,
     input  wire                vector_sum,
     input  wire [1:0]          vector_lane,
-    output wire signed [21:0]  steer_angle,
+    output wire signed [13:0]  steer_step,
     output wire                steer_zero,
     output wire signed [19:0]  final_x,
     output wire signed [21:0]  final_angle,
@@ -239,23 +239,30 @@ module dse_phase (
     assign vector_zero = (vector_x == 34'sd0) & (vector_y == 34'sd0);
 
     // quadrant correction
-    reg signed [19:0] start_x;
-    reg signed [19:0] start_y;
-    reg signed [21:0] start_z;
+    // The offset of 128 in the start angle is the rounding term of the steering step, added here so that the
+    // shift update needs no adder for it.
+    wire signed [21:0] turn_up;
+    wire signed [21:0] turn_down;
+    reg  signed [19:0] start_x;
+    reg  signed [19:0] start_y;
+    reg  signed [21:0] start_z;
+
+    assign turn_up = half_turn + 22'd128;
+    assign turn_down = 22'd128 - half_turn;
 
     always @(*) begin
         if (!vector_x[33]) begin
             start_x = short_x;
             start_y = short_y;
-            start_z = 22'sd0;
+            start_z = 22'sd128;
         end else if (!vector_y[33]) begin
             start_x = short_y;
             start_y = -short_x;
-            start_z = half_turn;
+            start_z = turn_up;
         end else begin
             start_x = -short_y;
             start_y = short_x;
-            start_z = -half_turn;
+            start_z = turn_down;
         end
     end
 
@@ -324,7 +331,7 @@ module dse_phase (
         stage_zero[6] <= stage_zero[5];
     end
 
-    assign steer_angle = stage_z[22*4 +: 22];
+    assign steer_step = stage_z[22*4+8 +: 14];
     assign steer_zero = stage_zero[4];
     assign final_x = stage_x[20*6 +: 20];
     assign final_angle = stage_z[22*6 +: 22];

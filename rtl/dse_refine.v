@@ -1,7 +1,7 @@
 // Refinement unit at the centre. A cycle counter started by each accepted kernel runs the fixed schedule:
 // three passes of 102 read cycles, each steered by the phase of the previous pass through the shift update,
 // and then the final combination of the five final vectors into the result and its tag. The shift update
-// cycle only adds, limits and splits the shift, so the read-address drivers see it at the end of that cycle.
+// cycle only adds and limits the shift, so the read-address generators see it at the end of that cycle.
 
 module dse_refine (
     input  wire               clk,
@@ -15,7 +15,7 @@ module dse_refine (
     input  wire [11:0]        seed_limited,
     input  wire               seed_clipped,
     input  wire [2:0]         line_index,
-    input  wire signed [21:0] steer_angle,
+    input  wire signed [13:0] steer_step,
     input  wire               steer_zero,
     input  wire signed [19:0] final_x,
     input  wire signed [21:0] final_angle,
@@ -23,6 +23,7 @@ module dse_refine (
     input  wire [4:0]         sum_shift,
     output reg                read_load,
     output wire [3:0]         read_start,
+    output reg                fraction_load,
     output wire [7:0]         read_fraction,
     output reg                read_bank,
     output reg                column_end,
@@ -65,7 +66,7 @@ module dse_refine (
             busy <= 1'b1;
             cycle <= 9'd3;
         end else begin
-            busy <= (cycle != 9'd346);
+            busy <= (cycle != 9'd349);
             cycle <= cycle + 9'd1;
         end
     end
@@ -83,6 +84,7 @@ module dse_refine (
     always @(posedge refine_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_load <= 1'b0;
+            fraction_load <= 1'b0;
             kernel_start <= 1'b0;
             read_on <= 1'b0;
             position <= 5'd0;
@@ -96,7 +98,8 @@ module dse_refine (
             first_next <= 1'b0;
             capture_enable <= 1'b0;
         end else begin
-            read_load <= kernel_accept | (busy & ((cycle == 9'd114) | (cycle == 9'd226)));
+            read_load <= kernel_accept | (busy & ((cycle == 9'd115) | (cycle == 9'd228)));
+            fraction_load <= read_load;
             kernel_start <= kernel_accept;
             read_on <= read_load | (read_on & ~((column == 3'd5) & (position == 5'd16)));
             if (read_load | (position == 5'd16)) begin
@@ -134,12 +137,12 @@ module dse_refine (
             result_load <= 1'b0;
             result_valid <= 1'b0;
         end else begin
-            vector_sum <= busy & ((cycle == 9'd108) | (cycle == 9'd220) | (cycle == 9'd332));
-            vector_load <= busy & ((cycle == 9'd108) | (cycle == 9'd220) | ((cycle >= 9'd332) & (cycle <= 9'd336)));
-            vector_lane <= cycle[1:0] + 2'd3;
-            magnitude_load <= busy & (cycle == 9'd340);
-            final_step <= busy & (cycle >= 9'd341) & (cycle <= 9'd344);
-            result_load <= busy & (cycle == 9'd344);
+            vector_sum <= busy & ((cycle == 9'd109) | (cycle == 9'd222) | (cycle == 9'd335));
+            vector_load <= busy & ((cycle == 9'd109) | (cycle == 9'd222) | ((cycle >= 9'd335) & (cycle <= 9'd339)));
+            vector_lane <= cycle[1:0];
+            magnitude_load <= busy & (cycle == 9'd343);
+            final_step <= busy & (cycle >= 9'd344) & (cycle <= 9'd347);
+            result_load <= busy & (cycle == 9'd347);
             result_valid <= result_load;
         end
     end
@@ -163,10 +166,6 @@ module dse_refine (
     // shift update and margin limit
     reg  signed [11:0] shift;
     reg                margin;
-    wire signed [21:0] steer;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [21:0] steer_rounded;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire signed [13:0] step;
     wire signed [14:0] shift_sum;
     wire               shift_high;
@@ -174,9 +173,7 @@ module dse_refine (
     reg  signed [11:0] shift_next;
     reg                shift_clipped;
 
-    assign steer = steer_zero ? 22'sd0 : steer_angle;
-    assign steer_rounded = steer + 22'sd128;
-    assign step = steer_rounded[21:8];
+    assign step = steer_zero ? 14'sd0 : steer_step;
     assign shift_sum = {{3{shift[11]}}, shift} + {step[13], step};
     assign shift_high = ~shift_sum[14] & (shift_sum[13:11] != 3'b000);
     assign shift_low = shift_sum[14] & (shift_sum[13:11] != 3'b111);
@@ -206,7 +203,7 @@ module dse_refine (
 
     // column start 8 + i, where i is the integer part of the shift
     assign read_start = {~shift_next[11], shift_next[10:8]};
-    assign read_fraction = shift_next[7:0];
+    assign read_fraction = shift[7:0];
 
     // magnitude of the summed correlation
     /* verilator lint_off UNUSEDSIGNAL */
@@ -227,6 +224,8 @@ module dse_refine (
     end
 
     // final combination of the lane angles, lane 0 to 3 in turn
+    // Every angle carries the CORDIC's offset of 128. The four offsets make up the axial rounding term of 512,
+    // and they cancel in the lateral and elevational differences.
     reg  signed [23:0] axial_sum;
     reg  signed [23:0] lateral_sum;
     reg  signed [23:0] elevational_sum;
@@ -236,14 +235,14 @@ module dse_refine (
     wire signed [23:0] lateral_next;
     wire signed [23:0] elevational_next;
 
-    assign angle = final_zero ? 24'sd0 : {{2{final_angle[21]}}, final_angle};
+    assign angle = final_zero ? 24'sd128 : {{2{final_angle[21]}}, final_angle};
     assign axial_next = axial_sum + angle;
     assign lateral_next = final_lane[0] ? lateral_sum + angle : lateral_sum - angle;
     assign elevational_next = final_lane[1] ? elevational_sum + angle : elevational_sum - angle;
 
     always @(posedge refine_clk) begin
         if (magnitude_load) begin
-            axial_sum <= 24'sd512;
+            axial_sum <= 24'sd0;
             lateral_sum <= 24'sd1024;
             elevational_sum <= 24'sd1024;
             final_lane <= 2'd0;

@@ -1,7 +1,8 @@
-// Shift-warp at the macros. Each of the eight macros has its own read-address driver registers, loaded with
-// the column start (8 + i) and the bank once per pass and then stepped locally: one sample at a time, and on
-// to the next column at the end of a 17-sample post column. Read data is captured straight from the macro
-// pins, and each quadrant interpolates post samples n and n + 1 by the shift's fraction.
+// Shift-warp at the macros. Each of the eight macros has its own read-address generator, loaded with the
+// column start (8 + i) and the bank once per pass and then stepped locally, one sample at a time and on to the
+// next column at the end of a 17-sample post column. A macro's read-address pins lie on three of its edges, so
+// each edge group gets its own register copy of its bits, loaded from the generator's next state. Read data is
+// captured straight from the macro pins, and each quadrant interpolates post samples n and n + 1 by the fraction.
 
 module dse_warp (
     input  wire        clk,
@@ -9,6 +10,7 @@ module dse_warp (
     input  wire        scan_en,
     input  wire        read_load,
     input  wire [3:0]  read_start,
+    input  wire        fraction_load,
     input  wire [7:0]  read_fraction,
     input  wire        read_bank,
     input  wire        column_end,
@@ -28,40 +30,90 @@ module dse_warp (
     genvar q;
     generate
         for (q = 0; q < 4; q = q + 1) begin : quad
-            // The driver and fraction registers of the four quadrants share their inputs, so they are marked
-            // keep, on the registers and on their processes, to stop synthesis merging the copies.
+            // The generators, pin copies and fraction registers of the four quadrants share their inputs, and
+            // each pin copy has the same inputs as its generator bits. They are all marked keep, on the registers
+            // and on their processes, to stop synthesis merging the copies.
 
-            // post read-address driver
+            // post read-address generator
             (* keep *) reg       post_enable;
             (* keep *) reg       post_bank;
             (* keep *) reg [7:0] post_offset;
+            wire                 post_enable_next;
+            wire                 post_bank_next;
+            reg  [7:0]           post_offset_next;
+
+            assign post_enable_next = read_load | (post_enable & ~read_stop);
+            assign post_bank_next = read_load ? read_bank : post_bank;
+
+            always @(*) begin
+                if (read_load) begin
+                    post_offset_next = {4'd0, read_start};
+                end else if (post_enable) begin
+                    post_offset_next = post_offset + (column_end ? 8'd16 : 8'd1);
+                end else begin
+                    post_offset_next = post_offset;
+                end
+            end
 
             (* keep *)
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     post_enable <= 1'b0;
                 end else begin
-                    post_enable <= read_load | (post_enable & ~read_stop);
+                    post_enable <= post_enable_next;
                 end
             end
 
             (* keep *)
             always @(posedge clk) begin
-                if (read_load) begin
-                    post_bank <= read_bank;
-                    post_offset <= {4'd0, read_start};
-                end else if (post_enable) begin
-                    post_offset <= post_offset + (column_end ? 8'd16 : 8'd1);
+                post_bank <= post_bank_next;
+                post_offset <= post_offset_next;
+            end
+
+            // post address pins: addr1[1:0] on the band edge, addr1[6:2] and csb1 on the centre edge,
+            // addr1[8:7] on the strip edge
+            (* keep *) reg       post_select;
+            (* keep *) reg [1:0] post_band_address;
+            (* keep *) reg [4:0] post_centre_address;
+            (* keep *) reg [1:0] post_strip_address;
+
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    post_select <= 1'b0;
+                end else begin
+                    post_select <= post_enable_next;
                 end
             end
 
-            assign post_read_enable[q] = post_enable;
-            assign post_read_address[9*q +: 9] = {post_bank, post_offset};
+            (* keep *)
+            always @(posedge clk) begin
+                post_band_address <= post_offset_next[1:0];
+                post_centre_address <= post_offset_next[6:2];
+                post_strip_address <= {post_bank_next, post_offset_next[7]};
+            end
 
-            // pre read-address driver
+            assign post_read_enable[q] = post_select;
+            assign post_read_address[9*q +: 9] = {post_strip_address, post_centre_address, post_band_address};
+
+            // pre read-address generator
             (* keep *) reg       pre_enable;
             (* keep *) reg       pre_bank;
             (* keep *) reg [6:0] pre_offset;
+            wire                 pre_bank_next;
+            reg  [6:0]           pre_offset_next;
+
+            assign pre_bank_next = read_load ? read_bank : pre_bank;
+
+            always @(*) begin
+                if (read_load) begin
+                    pre_offset_next = 7'd0;
+                end else if (pre_enable) begin
+                    pre_offset_next = pre_offset + 7'd1;
+                end else begin
+                    pre_offset_next = pre_offset;
+                end
+            end
 
             (* keep *)
             always @(posedge clk or negedge rst_n) begin
@@ -74,16 +126,35 @@ module dse_warp (
 
             (* keep *)
             always @(posedge clk) begin
-                if (read_load) begin
-                    pre_bank <= read_bank;
-                    pre_offset <= 7'd0;
-                end else if (pre_enable) begin
-                    pre_offset <= pre_offset + 7'd1;
+                pre_bank <= pre_bank_next;
+                pre_offset <= pre_offset_next;
+            end
+
+            // pre address pins: addr1[0] on the band edge, addr1[3:1] and csb1 on the centre edge,
+            // addr1[7:4] on the strip edge
+            (* keep *) reg       pre_select;
+            (* keep *) reg       pre_band_address;
+            (* keep *) reg [2:0] pre_centre_address;
+            (* keep *) reg [3:0] pre_strip_address;
+
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    pre_select <= 1'b0;
+                end else begin
+                    pre_select <= pre_read_next;
                 end
             end
 
-            assign pre_read_enable[q] = pre_enable;
-            assign pre_read_address[8*q +: 8] = {pre_bank, pre_offset};
+            (* keep *)
+            always @(posedge clk) begin
+                pre_band_address <= pre_offset_next[0];
+                pre_centre_address <= pre_offset_next[3:1];
+                pre_strip_address <= {pre_bank_next, pre_offset_next[6:4]};
+            end
+
+            assign pre_read_enable[q] = pre_select;
+            assign pre_read_address[8*q +: 8] = {pre_strip_address, pre_centre_address, pre_band_address};
 
             // read-data capture and interpolation
             wire       capture_clk;
@@ -100,9 +171,11 @@ module dse_warp (
                 .gated_clk(capture_clk)
             );
 
+            // The fraction is first used three cycles after the start address is loaded, so it is taken from
+            // the registered shift one cycle later to keep it off the shift update path.
             (* keep *)
             always @(posedge clk) begin
-                if (read_load) begin
+                if (fraction_load) begin
                     fraction <= read_fraction;
                 end
             end
