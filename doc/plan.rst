@@ -290,12 +290,14 @@ The outline follows from the measured standard-cell area at 44% starting utiliza
 ==================================  =====================================
 Item                                Value
 ==================================  =====================================
-standard cells at the start         0.385 mm2 (with scan flops)
+standard cells at the start         0.356 mm2 (with scan flops)
 macros                              1.901 mm2 (four of each type)
-core                                2882.8 by 1800.6 um (1.601:1)
-die                                 2903.0 by 1821.9 um
-starting utilization                44.03%
+core                                2864.4 by 1787.0 um (1.603:1)
+die                                 2885.0 by 1810.6 um
+starting utilization                44.10%
 ==================================  =====================================
+
+These figures are from run p3. The outline follows the RTL until freeze, and is fixed then.
 
 The macros stand in a north row (quadrants 0 and 1) and a south row (quadrants 2 and 3). From west to east each
 row holds a pre macro, a 60 um pair channel, a post macro, the centre gap, a post macro, a pair channel and a
@@ -321,7 +323,7 @@ gap's mouths and the strip mouths carry soft placement blockages, so the placer 
 that would block the routes between the band and the strips.
 
 Every macro is placed with its read-data edge 0.6 to 1.6 um inside a 6.9 um routing tile, which widens the
-strips from the planned 60 um to between 70.7 and 78.5 um. ``in_`` pins are on the west edge and ``out_`` pins on the east edge, both
+strips from the planned 60 um to between 64.9 and 70.7 um (run p3). ``in_`` pins are on the west edge and ``out_`` pins on the east edge, both
 centred on the band. Clock, reset and scan pins are on the south edge within the centre gap's width.
 
 Power grid

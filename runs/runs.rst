@@ -10,6 +10,8 @@ Run    Commit   Stage reached             WNS (ns)  TNS (ns)  Hold      Overflow
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 p2     239daf0  detailed placement        -0.618    -7.978    +0.050    not run   n/a    0.385 mm2 cells,
                                                                                          44.03% utilization
+p3     eb3cccf  detailed placement        -0.255    -2.111    +0.051    not run   n/a    0.356 mm2 cells,
+                                                                                         44.10% utilization
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 
-Records: ``p2_trial_placement.rst``.
+Records: ``p2_trial_placement.rst``, ``p3_lane_pipeline.rst``.
