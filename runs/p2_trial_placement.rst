@@ -29,3 +29,12 @@ one chain of 22 buffers and lost 1.6 ns. The flow now sets a maximum fanout of 2
 The shift mode at placement has +15.1 ns of setup and +0.050 ns of hold. Not run: clock tree, routing and
 extraction. The early sign-off (``signoff run --early`` on ``4_place_global.odb``) passed lock, sdc, constrained,
 exceptions and the tap rule.
+
+The floorplan check (``scripts/check_floorplan.tcl``) passed on this run. Given a settings file with the wrong top
+routing layer (``tests/cases/wrong_layer_settings.tcl``, through ``SETTINGS=``), it fails as it should::
+
+    FAIL  signal routing on met1 to met5 (met1 to met4)
+    floorplan check: 1 failed
+
+The CI checks were also seen to fail on a deliberately broken SDC, once on an unmatched port name (STA-0366 and
+STA-0471) and once on an unconstrained ``out_valid``.

@@ -35,6 +35,11 @@ Three iterations a cycle on 20 bits take about 11.8 ns where the adders map to r
 script's ABC pass maps for area (a run with a different delay target gave an identical netlist), so a delay-driven
 mapping of the CORDIC's adders is the next step, before any RTL change.
 
+The write paths have ample margin at ss: the worst path into the write stage-2 registers arrives at 3.95 ns (slack
++7.76 ns, ``u_tile_writer.quad[2].pre_address[1]_reg``), and the worst from them to a macro write pin has +10.19 ns
+(``quad[2].u_pre.u_macro/csb0``). The plan's 3.5 mm leg is therefore no risk at this clock, although the
+placer has not put every stage-2 register at its macro's write edge.
+
 The shift-update cycle (L + 7) keeps 3.04 ns of slack at the shift register but only 1.78 ns at the read-address
 generators of the far post macro, short of the 3 ns that the plan reserves for the step clamp of ECO 1. Not run:
 clock tree, routing, extraction. The early sign-off on ``4_place_global.odb`` passed (sdc 21 of 21, constrained,
