@@ -16,15 +16,19 @@ export BUILD_DIR TOP DESIGN_FILES CLOCK_PERIOD_NS
 B := $(BUILD_DIR)
 COMMON := flow/platform.tcl flow/settings.tcl flow/open.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn place_global place ci-flow clean FORCE
+.PHONY: all synth floorplan pdn place_global place cts route_global route final signoff ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 pdn: $(B)/3_pdn.odb
 place_global: $(B)/4_place_global.odb
 place: $(B)/5_place.odb $(B)/reports/place_timing_func.txt $(B)/reports/place_timing_shift.txt $(B)/reports/place.png
+cts: $(B)/6_cts.odb
+route_global: $(B)/7_route_global.odb
+route: $(B)/8_route.odb
+final: $(B)/final.odb $(B)/final.gds $(B)/reports/route.png
 
 # Each stage reruns when the content of its inputs changes, not their dates: its .md5 file is rewritten only
 # when the checksums differ, so a fresh checkout doesn't redo a build that is up to date.
@@ -53,7 +57,7 @@ $(B)/3_pdn.md5: $(B)/2_floorplan.odb flow/pdn.tcl $(COMMON) FORCE
 $(B)/3_pdn.odb: $(B)/3_pdn.md5
 	$(OPENROAD) -exit -no_splash flow/pdn.tcl > $(B)/logs/3_pdn.log 2>&1 || (tail -20 $(B)/logs/3_pdn.log; false)
 
-$(B)/4_place_global.md5: $(B)/3_pdn.odb flow/place_global.tcl $(COMMON) FORCE
+$(B)/4_place_global.md5: $(B)/3_pdn.odb flow/place_global.tcl flow/scan_chains.tcl $(COMMON) FORCE
 	$(checksum)
 $(B)/4_place_global.odb: $(B)/4_place_global.md5
 	$(OPENROAD) -exit -no_splash flow/place_global.tcl > $(B)/logs/4_place_global.log 2>&1 || (tail -20 $(B)/logs/4_place_global.log; false)
@@ -63,14 +67,65 @@ $(B)/5_place.md5: $(B)/4_place_global.odb flow/place.tcl $(COMMON) constraints/s
 $(B)/5_place.odb: $(B)/5_place.md5
 	$(OPENROAD) -exit -no_splash flow/place.tcl > $(B)/logs/5_place.log 2>&1 || (tail -20 $(B)/logs/5_place.log; false)
 
+# clock tree and routing
+$(B)/6_cts.md5: $(B)/5_place.odb flow/cts.tcl $(COMMON) FORCE
+	$(checksum)
+$(B)/6_cts.odb: $(B)/6_cts.md5
+	$(OPENROAD) -exit -no_splash flow/cts.tcl > $(B)/logs/6_cts.log 2>&1 || (tail -20 $(B)/logs/6_cts.log; false)
+	@grep -E "^(skew .*round|worst slack|tns)" $(B)/logs/6_cts.log
+
+$(B)/7_route_global.md5: $(B)/6_cts.odb flow/route_global.tcl $(COMMON) FORCE
+	$(checksum)
+$(B)/7_route_global.odb: $(B)/7_route_global.md5
+	$(OPENROAD) -exit -no_splash flow/route_global.tcl > $(B)/logs/7_route_global.log 2>&1 || (tail -20 $(B)/logs/7_route_global.log; false)
+
+$(B)/8_route.md5: $(B)/7_route_global.odb flow/route.tcl $(COMMON) FORCE
+	$(checksum)
+$(B)/8_route.odb: $(B)/8_route.md5
+	$(OPENROAD) -exit -no_splash flow/route.tcl > $(B)/logs/8_route.log 2>&1 || (tail -20 $(B)/logs/8_route.log; false)
+
+# final database, DEF, netlist, parasitics and GDS
+$(B)/final.md5: $(B)/8_route.odb flow/final.tcl $(COMMON) FORCE
+	$(checksum)
+$(B)/final.odb: $(B)/final.md5
+	$(OPENROAD) -exit -no_splash flow/final.tcl > $(B)/logs/final.log 2>&1 || (tail -20 $(B)/logs/final.log; false)
+$(B)/final.v $(B)/final.def $(B)/final.spef: $(B)/final.odb
+
+KIT_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACROS := $(call design," ".join(d["macros"]))
+$(B)/final_gds.md5: $(B)/final.odb flow/gds.py FORCE
+	$(checksum)
+$(B)/final.gds: $(B)/final_gds.md5
+	$(PYTHON_EXE) flow/gds.py --def $(B)/final.def --top $(TOP) --tech $(KIT_DIR)/sky130hd.lyt \
+	  --lef $(abspath $(KIT_DIR)/lef/sky130_fd_sc_hd.tlef $(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef $(MACROS:%=$(B)/views/%.lef)) \
+	  --gds $(KIT_DIR)/gds/sky130_fd_sc_hd.gds $(MACROS:%=$(SRAM_DIR)/gds/%.gds) \
+	  --out $@ > $(B)/logs/gds.log 2>&1 || (tail -20 $(B)/logs/gds.log; false)
+	@tail -1 $(B)/logs/gds.log
+
+# Sign-off, then the project's own checks on the final layout and netlist. Every check runs, and any failure
+# fails the target.
+signoff: $(B)/final.gds
+	status=0; \
+	signoff run signoff/dse.toml || status=1; \
+	tests/scan_shift.sh $(B)/final.v $(B)/reports/scan_chains.txt || status=1; \
+	tests/xcheck.sh $(B)/final.v || status=1; \
+	CHECK_DB=$(B)/final.odb $(OPENROAD) -exit -no_splash scripts/clock_report.tcl 2>&1 | grep -v "^\[" ; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	CHECK_DB=$(B)/final.odb $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v "^\["; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	exit $$status
+
 # timing at placement in each mode
 $(B)/reports/place_timing_%.txt: $(B)/5_place.odb flow/report.tcl constraints/%.sdc
 	MODE=$* $(OPENROAD) -exit -no_splash flow/report.tcl > $(B)/logs/report_$*.log 2>&1 || (tail -20 $(B)/logs/report_$*.log; false)
 	@head -4 $@
 
-# The picture needs the GUI's renderer, which runs without a display on Qt's offscreen platform.
+# The pictures need the GUI's renderer, which runs without a display on Qt's offscreen platform.
 $(B)/reports/place.png: $(B)/5_place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash flow/image.tcl > $(B)/logs/image.log 2>&1 || (tail -20 $(B)/logs/image.log; false)
+	STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash flow/image.tcl > $(B)/logs/image_place.log 2>&1 || (tail -20 $(B)/logs/image_place.log; false)
+$(B)/reports/route.png: $(B)/final.odb flow/image.tcl
+	STAGE=route QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash flow/image.tcl > $(B)/logs/image_route.log 2>&1 || (tail -20 $(B)/logs/image_route.log; false)
 
 # CI: through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or
 # unconnected supplies, then the floorplan and scan targets

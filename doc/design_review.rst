@@ -37,14 +37,17 @@ First review
    * - 3
      - Four CORDIC iterations a cycle on a 34-bit sum take about 12 ns at ss, more than the 10.45 ns left.
      - serious
-     - A normalization cycle brings both components to 17 bits, the CORDIC runs three iterations a cycle (12
-       for steering, 16 for the final phases outside the loop), and the scale enters through the angle table.
+     - A normalization cycle brings both components to 17 bits and also does the quadrant correction and
+       iteration 0. The CORDIC then runs two iterations a cycle (12 for steering, 16 for the final phases outside
+       the loop), and the scale enters through the angle table. Three iterations a cycle missed setup at global
+       route by 0.49 ns.
      - placed timing at ss_100C_1v60 (runs table), loop assertion in ``dse_refine``
    * - 4
      - Interpolation needs two reads, so the loop came to 13 cycles, not 12.
      - moderate
      - With the multiply out of the loop the loop is 12 cycles in plan. Placement then showed that the complex
-       multiply and accumulation need two cycles at ss, so the built loop is 13 cycles, within the 14 allowed.
+       multiply and accumulation need two cycles at ss (13 cycles), and global route that the CORDIC needs five
+       cycles for its 12 steering iterations, so the built loop is 14 cycles, the most allowed.
      - assertion in ``dse_refine`` (every bench run), loop measurement script
    * - 5
      - From the input register at the west pins to the east pre macros' write pins is up to 3.5 mm, too long

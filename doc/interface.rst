@@ -173,7 +173,7 @@ event of an accepted kernel, and travel with that kernel. A drop that happens wh
 still being processed therefore appears in the tag of the next accepted kernel, not of the earlier one. The
 flags cover drops since reset for the first kernel after reset, and reset clears them.
 
-``out_valid`` is high for exactly one cycle per accepted kernel, 350 cycles after the cycle of the kernel's
+``out_valid`` is high for exactly one cycle per accepted kernel, 354 cycles after the cycle of the kernel's
 last word at the pins. The latency is the same for every kernel. ``out_data`` holds the result during that
 cycle and keeps it until the next result. It is undefined after reset until the first result.
 

@@ -172,23 +172,28 @@ write stage 2 at the macros, active configuration copied        2
 start address of pass 1 in the read-address drivers             3
 pass 1 read cycles (address at the macro pins)                  4 to 105
 pass 1 first and last accumulation                              9, 109
-pass 2 shift update                                             116
-pass 2 read cycles                                              117 to 218
-pass 2 first and last accumulation                              122, 222
-pass 3 shift update                                             229
-pass 3 read cycles                                              230 to 331
-pass 3 last accumulation                                        335
-five final vectors leave the CORDIC                             343 to 347
-final combination, seed of the next kernel ready                348
-output register                                                 349
-``out_valid`` high at the pins                                  350
+pass 2 shift update                                             117
+pass 2 read cycles                                              118 to 219
+pass 2 first and last accumulation                              123, 223
+pass 3 shift update                                             231
+pass 3 read cycles                                              232 to 333
+pass 3 last accumulation                                        337
+five final vectors leave the CORDIC                             347 to 351
+final combination, seed of the next kernel ready                352
+output register                                                 353
+``out_valid`` high at the pins                                  354
 ==============================================================  ========
 
 In a pass, column c of quadrant q is read as 17 consecutive post samples from tile position ``8 + i`` on, at
 read cycles ``R + 17c`` to ``R + 17c + 16`` for the pass's first read cycle R. The interpolator pairs samples
 m and m + 1 of a column, so a pass takes 102 read cycles for 96 accumulations. The pre sample for position n
-is read two cycles after post sample n, so that both reach the lane together. The next kernel's first read
-comes at cycle 356 at the earliest, so the seed has 7 cycles in hand.
+is read two cycles after post sample n, so that both reach the lane together, and the last pre read of pass 3
+comes at cycle 334.
+
+The next kernel's last word comes at cycle 352 at the earliest. Its accept in cycle 354 restarts the cycle
+counter of the refinement unit, which this kernel uses up to cycle 353. Its shift update takes the seed in
+cycle 355, 3 cycles after the seed is ready, and its first read comes at 356, 22 cycles after the last read of
+this kernel.
 
 Refinement loop
 ~~~~~~~~~~~~~~~
@@ -196,28 +201,41 @@ Refinement loop
 The loop runs from a pass's last accumulation through the phase unit and shift update to the warp's address
 generators and back through the reads of the eight macros. Counted from the last accumulation (cycle L):
 
-=====  ==============================================================================================
-Cycle  Step
-=====  ==============================================================================================
-L + 1  lane sums registered at the centre, four-lane complex sum
-L + 2  normalization and quadrant correction
-L + 3  CORDIC iterations 0 to 2
-L + 4  CORDIC iterations 3 to 5
-L + 5  CORDIC iterations 6 to 8
-L + 6  CORDIC iterations 9 to 11
-L + 7  shift update, margin limit (the step clamp joins here), start address into the read-address generators
-L + 8  first read cycle, address at the macro pins, fraction registered at the lanes
-L + 9  read data of sample 0 captured at the read-data edge
-L + 10 read data of sample 1 captured
-L + 11 interpolation
-L + 12 the four products of the complex multiply registered
-L + 13 accumulation, the first of the next pass
-=====  ==============================================================================================
+======  ==============================================================================================
+Cycle   Step
+======  ==============================================================================================
+L + 1   lane sums registered at the centre, four-lane complex sum
+L + 2   normalization, quadrant correction and CORDIC iteration 0
+L + 3   CORDIC iterations 1 and 2
+L + 4   CORDIC iterations 3 and 4
+L + 5   CORDIC iterations 5 and 6
+L + 6   CORDIC iterations 7 and 8
+L + 7   CORDIC iterations 9 and 10 on x and y, the angle up to z12 (the step clamp can be decided here)
+L + 8   shift update, margin limit, start address into the read-address generators
+L + 9   first read cycle, address at the macro pins, fraction registered at the lanes
+L + 10  read data of sample 0 captured at the read-data edge
+L + 11  read data of sample 1 captured
+L + 12  interpolation
+L + 13  the four products of the complex multiply registered
+L + 14  accumulation, the first of the next pass
+======  ==============================================================================================
 
-The loop takes 13 cycles, and the specification allows at most 14. The first placement showed that the complex
+The loop takes 14 cycles, the most that the specification allows. The first placement showed that the complex
 multiply and the 32-bit accumulation do not fit one cycle at ss (run p2), so the products have their own
-register stage, which costs one cycle of the loop and three cycles of latency. An assertion in ``dse_refine``
-bounds the loop.
+register stage, which costs one cycle of the loop and three cycles of latency.
+
+The CORDIC first ran three iterations a cycle. Each iteration is a 20-bit carry-propagate add whose sign steers
+the next, about 3.7 ns at ss, and at global route these stages missed timing by 0.49 ns. The CORDIC now runs two
+iterations a cycle, so no stage chains more than two adds on the y path. After synthesis, before wires, its
+worst stage arrives at 7.5 ns instead of 9.2 ns, which leaves 4.4 ns of slack for the wires. This takes the
+spare cycle of the loop and adds four cycles of latency. Iteration 0 joins the normalization cycle, because
+the signs of the normalized components are those of the vector register, so the four sums x0 + y0, x0 - y0,
+y0 - x0 and -x0 - y0 are formed at once and the signs only select x1 and y1 among them. In L + 7
+the angle runs one iteration ahead of x and y. The four values of z10 plus or minus a10 plus or minus a11 are
+added beside the y adders, and the signs of y10 and y11 select one, so the steering step is taken from z12 as
+before. The final vectors go on through three more stages (iterations 11 and 12, 13 and 14, and 15), which
+is why they leave the CORDIC 10 cycles after the last accumulation. An assertion in ``dse_refine`` bounds the
+loop at 14 cycles.
 
 Timing budgets
 --------------
@@ -237,10 +255,14 @@ register                               derate), which leaves about 5 ns, so the 
                                        read-data edge with no logic ahead of it
 input register to write pins           two register stages, the second at each macro's write edge; the longest leg
                                        runs about 3.5 mm along a strip, about 3 ns with repeaters
-loop cycle L + 1 and L + 7             lane to centre and centre to read-address generators, registered at both ends
-lane (L + 12, L + 13)                  the four products in one cycle, their sum with the accumulator in the next
-CORDIC                                 three iterations a cycle on 20 bits
-shift update (L + 7)                   keeps 3 ns of setup slack in revision A, for the step clamp of ECO 1
+loop cycle L + 1 and L + 8             lane to centre and centre to read-address generators, registered at both ends
+lane (L + 13, L + 14)                  the four products in one cycle, their sum with the accumulator in the next
+CORDIC                                 two iterations a cycle on 20 bits, at most two carry-propagate adds in series
+                                       on the y path (7.5 ns after synthesis, before wires)
+angle up to z12 (L + 7)                two adds and a 4:1 select, which leaves room for the step clamp of ECO 1 on
+                                       d, decided from the four candidate sums and registered with z12
+shift update (L + 8)                   adds and limits the shift, unchanged by ECO 1 (the clamp of the final mean
+                                       term stays in the final combination)
 macro address, mask and select pins    the Liberty allows 40 ps of transition, so each pin is driven from its own
                                        register copy beside the macro; a pin that still misses is listed under
                                        ``[[timing.macro_pin]]`` with its measured slew
@@ -275,7 +297,9 @@ Size
 
 The first synthesis at full size, with four lanes, gave 72,326 cells and 0.370 mm2 of standard cells, of which
 2,272 are flip-flops (run p2). With the products registered in the lanes the multipliers map much smaller, and
-synthesis gives 60,759 cells, of which 2,733 are flip-flops and 20 are clock gates. That is well above the
+synthesis gave 60,759 cells. The two-iteration CORDIC stages brought that to 67,505 cells and 0.363 mm2, of which
+2,862 are flip-flops and 20 are clock gates. The extra cells are not the new registers: with more slack in the
+CORDIC, delay mapping tightens the lanes and the warp too (run r3). That is well above the
 38,000 cells that the requirements estimated, because the synthesis maps adders and multipliers for speed at
 the slow corner. Two lanes would come nearer the estimate, but they need a 660-cycle slot and so miss the
 specification's throughput of 227,000 kernels per second, which needs the 352-cycle slot.
@@ -284,20 +308,20 @@ specification's throughput of 227,000 kernels per second, which needs the 352-cy
 Floorplan
 ---------
 
-The outline follows from the measured standard-cell area at 44% starting utilization, counted as
-``initialize_floorplan -utilization`` counts it (cells plus macros over the core), and an aspect ratio of 1.6:1:
+The outline was derived from the measured standard-cell area at 44% starting utilization, counted as
+``initialize_floorplan -utilization`` counts it (cells plus macros over the core), and an aspect ratio of 1.6:1.
+It is now fixed, from the synthesis of run r3, and the flow sets the core
+size directly:
 
 ==================================  =====================================
 Item                                Value
 ==================================  =====================================
-standard cells at the start         0.356 mm2 (with scan flops)
+standard cells at the start         0.381 mm2 (with scan flops)
 macros                              1.901 mm2 (four of each type)
-core                                2864.4 by 1787.0 um (1.603:1)
-die                                 2885.0 by 1810.6 um
-starting utilization                44.10%
+core                                2880.06 by 1795.20 um (1.604:1)
+die                                 2900.52 by 1817.92 um
+starting utilization                44.14%
 ==================================  =====================================
-
-These figures are from run p3. The outline follows the RTL until freeze, and is fixed then.
 
 The macros stand in a north row (quadrants 0 and 1) and a south row (quadrants 2 and 3). From west to east each
 row holds a pre macro, a 60 um pair channel, a post macro, the centre gap, a post macro, a pair channel and a
@@ -323,7 +347,7 @@ gap's mouths and the strip mouths carry soft placement blockages, so the placer 
 that would block the routes between the band and the strips.
 
 Every macro is placed with its read-data edge 0.6 to 1.6 um inside a 6.9 um routing tile, which widens the
-strips from the planned 60 um to between 64.9 and 70.7 um (run p3). ``in_`` pins are on the west edge and ``out_`` pins on the east edge, both
+strips from the planned 60 um to 70.7 and 73.1 um (run r3). ``in_`` pins are on the west edge and ``out_`` pins on the east edge, both
 centred on the band. Clock, reset and scan pins are on the south edge within the centre gap's width.
 
 Power grid

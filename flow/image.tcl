@@ -1,5 +1,6 @@
-# Layout picture of the placed block: cell density, macros and keep-outs
-read_db $::env(BUILD_DIR)/5_place.odb
+# Layout pictures: cell density after placement (STAGE=place), or the routing layers once routed (STAGE=route)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_db $::env(BUILD_DIR)/[expr {$stage eq "route" ? "final.odb" : "5_place.odb"}]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,12 +11,20 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible false
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
-gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Tracks/*" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
-gui::set_heatmap Placement GridX 40
-gui::set_heatmap Placement GridY 40
+if {$stage eq "route"} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  foreach layer {met2 met3 met4} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+} else {
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement GridX 40
+  gui::set_heatmap Placement GridY 40
+}
 
 # The offscreen renderer writes an image only for an explicit area.
-save_image -area $area -resolution [expr {([lindex $area 2] - [lindex $area 0]) / 560}] $::env(BUILD_DIR)/reports/place.png
+save_image -area $area -resolution [expr {([lindex $area 2] - [lindex $area 0]) / 560}] $::env(BUILD_DIR)/reports/$stage.png

@@ -2,6 +2,9 @@
 source flow/platform.tcl
 source flow/settings.tcl
 set build $::env(BUILD_DIR)
+if {[info exists ::env(CORNERS)]} {
+  set flow_corners $::env(CORNERS)
+}
 set_thread_count $thread_count
 
 # run-time SRAM views
@@ -21,10 +24,22 @@ foreach master $sram_masters {
   }
 }
 
+# The SRAM LEFs give their inputs no gate area, so the antenna checker would pass any net into them. The flow
+# reads copies that give each input pin 0.06 um2, which lets antenna repair protect those nets.
+foreach master $sram_masters {
+  set in [open $sram_dir/lef/$master.lef]
+  set text [read $in]
+  close $in
+  regsub -all {(\n\s*DIRECTION INPUT ;)} $text "\\1\n      ANTENNAGATEAREA 0.06 ;" text
+  set out [open $build/views/$master.lef w]
+  puts -nonewline $out $text
+  close $out
+}
+
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $sram_masters {
-  read_lef $sram_dir/lef/$master.lef
+  read_lef $build/views/$master.lef
 }
 
 define_corners {*}$flow_corners
@@ -53,6 +68,9 @@ if {[info exists stage_input]} {
   # Without a fanout limit, slew repair strings the scan enable's loads into one chain of buffers 20 deep.
   set_max_fanout $max_fanout [current_design]
   source $kit_dir/setRC.tcl
-  set_wire_rc -signal -layer met2
+  # Placement estimates use met2's resistance with 1.5 times its capacitance. On the last layout the global routes
+  # carried 1.7 times the wire capacitance of the met2 estimate (median 1.85 over 693 nets), so repair before
+  # routing aimed at delays that routing then missed.
+  set_wire_rc -signal -resistance 8.929e-04 -capacitance 2.0e-04
   set_wire_rc -clock -layer met3
 }

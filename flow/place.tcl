@@ -10,6 +10,11 @@ set_dont_use $dont_use_cells
 buffer_ports -inputs -outputs -buffer_cell [lindex $port_buffer 0]
 insert_buffer -buffer_cell [lindex $port_buffer 0] -net [get_nets [[[$block findBTerm scan_mode] getNet] getName]] \
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+# scan_out is constant in the functional mode, where scan_mode is held low, so its buffers are added by hand too.
+for {set index 0} {$index < $scan_chains} {incr index} {
+  insert_buffer -buffer_cell [lindex $port_buffer 0] -net [get_nets [[[$block findBTerm "scan_out\[$index\]"] getNet] getName]] \
+    -buffer_name scan_out_buffer_$index -net_name scan_out_buffered_$index
+}
 
 # electrical repair
 # The margins cover the small moves of legalisation, which otherwise leave scan enable pins 20 ps over the limit.

@@ -6,6 +6,8 @@ set mode func
 
 # floorplan
 set start_utilization 0.44
+# The outline is frozen with the RTL: 0.381 mm2 of cells and 1.901 mm2 of macros at 44% utilization.
+set core_size {2880.52 1797.92}
 set aspect_ratio 1.6
 set core_margin 10.0
 set strip_height 60.0
@@ -29,6 +31,10 @@ set south_pin_layer met2
 # routing
 set min_routing_layer met1
 set max_routing_layer met4
+set min_clock_routing_layer met3
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set route_iterations 64
 
 # scan
 set scan_chains 8
@@ -36,6 +42,27 @@ set scan_chains 8
 # placement
 set place_density 0.60
 set max_fanout 20
+
+# clock tree and repair
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tap_sinks 32
+set clock_tap_extent 200.0
+set clock_branch_loads 8
+set clock_branch_extent 800.0
+# Delay cells for skew, each with a first guess of its delay at ss in ns.
+set clock_delay_cells {
+  sky130_fd_sc_hd__clkbuf_4 0.15 sky130_fd_sc_hd__clkbuf_2 0.18 sky130_fd_sc_hd__clkbuf_1 0.22
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.40 sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 sky130_fd_sc_hd__clkdlybuf4s50_1 0.90
+}
+set skew_tolerance 0.05
+set skew_rounds 12
+set setup_margin 0.05
+set hold_margin 0.05
 
 # power grid
 # The block is fed only at the west and east ends of its met5 straps, so the drop peaks mid-strap. The met4

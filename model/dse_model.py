@@ -11,7 +11,7 @@ QUADRANTS = 4
 TILE_MARGIN = 8
 
 SLOT_CYCLES = 352
-LATENCY_CYCLES = 350
+LATENCY_CYCLES = 354
 
 # Cycles after the release in which words are lost: two behind the synchroniser, none when scan_mode bypasses it
 IGNORED_AFTER_RESET = 2
@@ -33,7 +33,7 @@ KIND_UNKNOWN = 3
 # Cycles after the last word at the pins (the pre reads trail the post reads by two)
 WRITE_DELAY = 2
 FIRST_READ = 4
-LAST_READ = 333
+LAST_READ = 335
 
 Result = namedtuple("Result", "cycle last_cycle data kernel")
 

@@ -1,7 +1,8 @@
 // Phase unit at the centre of the block. It sums the four lane correlations (or takes one lane for the final
-// vectors), normalizes the vector to 17 bits with a quadrant correction, and runs a vectoring CORDIC of three
-// iterations a cycle whose angle path adds k times the arctangent constants, so it gives k times the phase.
-// The angle table is rebuilt after every accepted kernel by one shared shift-and-add multiplier.
+// vectors), normalizes the vector to 17 bits, and runs a vectoring CORDIC of two iterations a cycle whose angle
+// path adds k times the arctangent constants, so it gives k times the phase. The quadrant correction and
+// iteration 0 share the normalization cycle. The angle table is rebuilt after every accepted kernel by one
+// shared shift-and-add multiplier.
 
 module dse_phase (
     input  wire                clk,
@@ -145,7 +146,7 @@ module dse_phase (
     reg signed [33:0]  single_y;
     wire signed [33:0] total_x;
     wire signed [33:0] total_y;
-    reg  [5:0]         stage_valid;
+    reg  [7:0]         stage_valid;
     wire               cordic_enable;
     wire               cordic_clk;
 
@@ -177,10 +178,10 @@ module dse_phase (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             vector_valid <= 1'b0;
-            stage_valid <= 6'd0;
+            stage_valid <= 8'd0;
         end else begin
             vector_valid <= vector_load;
-            stage_valid <= {stage_valid[4:0], vector_valid};
+            stage_valid <= {stage_valid[6:0], vector_valid};
         end
     end
 
@@ -238,30 +239,49 @@ module dse_phase (
     assign short_y = shifted_y[19:0];
     assign vector_zero = (vector_x == 34'sd0) & (vector_y == 34'sd0);
 
-    // quadrant correction
-    // The offset of 128 in the start angle is the rounding term of the steering step, added here so that the
-    // shift update needs no adder for it.
+    // quadrant correction and iteration 0
+    // The normalized components have the signs of the vector register, so the four sums are formed at once and
+    // the signs only select among them. The offset of 128 in the start angle is the rounding term of the steering
+    // step, added here so that the shift update needs no adder for it.
+    wire signed [19:0] sum_xy;
+    wire signed [19:0] difference_xy;
+    wire signed [19:0] difference_yx;
+    wire signed [19:0] negated_sum;
+    wire signed [21:0] start_up;
+    wire signed [21:0] start_down;
     wire signed [21:0] turn_up;
     wire signed [21:0] turn_down;
     reg  signed [19:0] start_x;
     reg  signed [19:0] start_y;
     reg  signed [21:0] start_z;
 
-    assign turn_up = half_turn + 22'd128;
-    assign turn_down = 22'd128 - half_turn;
+    assign sum_xy = short_x + short_y;
+    assign difference_xy = short_x - short_y;
+    assign difference_yx = short_y - short_x;
+    // ~(a >>> n) equals (~a) >>> n, so -x0 - y0 takes one adder on the inverted components
+    assign negated_sum = ~short_x + ~short_y + 20'sd2;
+
+    assign start_up = 22'sd128 + angle[21:0];
+    assign start_down = 22'sd128 - angle[21:0];
+    assign turn_up = 22'sd128 + half_turn + angle[21:0];
+    assign turn_down = 22'sd128 - half_turn - angle[21:0];
 
     always @(*) begin
-        if (!vector_x[33]) begin
-            start_x = short_x;
-            start_y = short_y;
-            start_z = 22'sd128;
+        if (!vector_x[33] & !vector_y[33]) begin
+            start_x = sum_xy;
+            start_y = difference_yx;
+            start_z = start_up;
+        end else if (!vector_x[33]) begin
+            start_x = difference_xy;
+            start_y = sum_xy;
+            start_z = start_down;
         end else if (!vector_y[33]) begin
-            start_x = short_y;
-            start_y = -short_x;
+            start_x = difference_yx;
+            start_y = negated_sum;
             start_z = turn_up;
         end else begin
-            start_x = -short_y;
-            start_y = short_x;
+            start_x = negated_sum;
+            start_y = difference_xy;
             start_z = turn_down;
         end
     end
@@ -272,46 +292,93 @@ module dse_phase (
         end
     end
 
-    // CORDIC pipeline: stage s holds the input of iteration 3s, stage 6 the result of iteration 15
-    reg [20*7-1:0] stage_x;
-    reg [20*6-1:0] stage_y;
-    reg [22*7-1:0] stage_z;
-    reg [6:0]      stage_zero;
-    wire [20*16-1:0] iteration_x;
-    wire [20*15-1:0] iteration_y;
-    wire [22*16-1:0] iteration_z;
+    // CORDIC pipeline, two iterations a stage
+    // Stage s holds the input of iteration 2s + 1 and stage 8 the result of iteration 15. On the angle path
+    // stage 5 runs one iteration ahead and holds z12, from which the steering step is taken. Entry i - 1 of
+    // the iteration vectors is the result of iteration i.
+    reg  [20*9-1:0]  stage_x;
+    reg  [20*8-1:0]  stage_y;
+    reg  [22*9-1:0]  stage_z;
+    reg  [8:0]       stage_zero;
+    wire [20*15-1:0] iteration_x;
+    wire [20*14-1:0] iteration_y;
+    // iterations 10 and 11 leave their angles to the z12 select
+    /* verilator lint_off UNDRIVEN */
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [22*15-1:0] iteration_z;
+    /* verilator lint_on UNUSEDSIGNAL */
+    /* verilator lint_on UNDRIVEN */
 
     generate
-        for (i = 0; i < 16; i = i + 1) begin : iteration
+        for (i = 1; i < 16; i = i + 1) begin : iteration
             wire signed [19:0] x_in;
             wire signed [19:0] y_in;
-            wire signed [21:0] z_in;
             wire signed [19:0] y_step;
             wire               y_positive;
 
-            if (i % 3 == 0) begin : from_stage
-                assign x_in = stage_x[20*(i/3) +: 20];
-                assign y_in = stage_y[20*(i/3) +: 20];
-                assign z_in = stage_z[22*(i/3) +: 22];
+            if (i % 2 == 1) begin : from_stage
+                assign x_in = stage_x[20*(i/2) +: 20];
+                assign y_in = stage_y[20*(i/2) +: 20];
             end else begin : from_iteration
-                assign x_in = iteration_x[20*(i-1) +: 20];
-                assign y_in = iteration_y[20*(i-1) +: 20];
-                assign z_in = iteration_z[22*(i-1) +: 22];
+                assign x_in = iteration_x[20*(i-2) +: 20];
+                assign y_in = iteration_y[20*(i-2) +: 20];
             end
 
             assign y_positive = ~y_in[19];
             assign y_step = y_in >>> i;
-            assign iteration_x[20*i +: 20] = y_positive ? x_in + y_step : x_in - y_step;
-            assign iteration_z[22*i +: 22] = y_positive ? z_in + angle[22*i +: 22] : z_in - angle[22*i +: 22];
+            assign iteration_x[20*(i-1) +: 20] = y_positive ? x_in + y_step : x_in - y_step;
 
             if (i < 15) begin : y_path
                 wire signed [19:0] x_step;
 
                 assign x_step = x_in >>> i;
-                assign iteration_y[20*i +: 20] = y_positive ? y_in - x_step : y_in + x_step;
+                assign iteration_y[20*(i-1) +: 20] = y_positive ? y_in - x_step : y_in + x_step;
+            end
+
+            if (i < 10 || i > 11) begin : angle_path
+                wire signed [21:0] z_in;
+
+                if (i == 12) begin : from_steering_stage
+                    assign z_in = stage_z[22*5 +: 22];
+                end else if (i % 2 == 1) begin : from_stage
+                    assign z_in = stage_z[22*(i/2) +: 22];
+                end else begin : from_iteration
+                    assign z_in = iteration_z[22*(i-2) +: 22];
+                end
+
+                assign iteration_z[22*(i-1) +: 22] = y_positive ? z_in + angle[22*i +: 22] : z_in - angle[22*i +: 22];
             end
         end
     endgenerate
+
+    // angle up to z12
+    // The four sums z10 +/- a10 +/- a11 are formed beside the y adders of iterations 9 and 10, and the signs of
+    // y10 and y11 pick one. The pick is written as and-or terms because synthesis shares the adders of a case or
+    // ?: select behind one multiplexer, which would put a third carry chain after y11.
+    wire signed [21:0] z10;
+    wire               y10_positive;
+    wire               y11_positive;
+    wire        [21:0] pair_sum;
+    wire        [21:0] pair_difference;
+    wire signed [21:0] z12_up_up;
+    wire signed [21:0] z12_up_down;
+    wire signed [21:0] z12_down_up;
+    wire signed [21:0] z12_down_down;
+    wire signed [21:0] z12;
+
+    assign z10 = iteration_z[22*8 +: 22];
+    assign y10_positive = ~iteration_y[20*8+19];
+    assign y11_positive = ~iteration_y[20*9+19];
+    assign pair_sum = angle[22*10 +: 22] + angle[22*11 +: 22];
+    assign pair_difference = angle[22*10 +: 22] - angle[22*11 +: 22];
+    assign z12_up_up = z10 + pair_sum;
+    assign z12_up_down = z10 + pair_difference;
+    assign z12_down_up = z10 - pair_difference;
+    assign z12_down_down = z10 - pair_sum;
+    assign z12 = ({22{y10_positive & y11_positive}} & z12_up_up)
+               | ({22{y10_positive & ~y11_positive}} & z12_up_down)
+               | ({22{~y10_positive & y11_positive}} & z12_down_up)
+               | ({22{~y10_positive & ~y11_positive}} & z12_down_down);
 
     integer s;
 
@@ -320,21 +387,25 @@ module dse_phase (
         stage_y[19:0] <= start_y;
         stage_z[21:0] <= start_z;
         stage_zero[0] <= vector_zero;
-        for (s = 1; s < 6; s = s + 1) begin
-            stage_x[20*s +: 20] <= iteration_x[20*(3*s-1) +: 20];
-            stage_y[20*s +: 20] <= iteration_y[20*(3*s-1) +: 20];
-            stage_z[22*s +: 22] <= iteration_z[22*(3*s-1) +: 22];
+        for (s = 1; s < 8; s = s + 1) begin
+            stage_x[20*s +: 20] <= iteration_x[20*(2*s-1) +: 20];
+            stage_y[20*s +: 20] <= iteration_y[20*(2*s-1) +: 20];
+            if (s == 5) begin
+                stage_z[22*s +: 22] <= z12;
+            end else begin
+                stage_z[22*s +: 22] <= iteration_z[22*(2*s-1) +: 22];
+            end
             stage_zero[s] <= stage_zero[s-1];
         end
-        stage_x[20*6 +: 20] <= iteration_x[20*15 +: 20];
-        stage_z[22*6 +: 22] <= iteration_z[22*15 +: 22];
-        stage_zero[6] <= stage_zero[5];
+        stage_x[20*8 +: 20] <= iteration_x[20*14 +: 20];
+        stage_z[22*8 +: 22] <= iteration_z[22*14 +: 22];
+        stage_zero[8] <= stage_zero[7];
     end
 
-    assign steer_step = stage_z[22*4+8 +: 14];
-    assign steer_zero = stage_zero[4];
-    assign final_x = stage_x[20*6 +: 20];
-    assign final_angle = stage_z[22*6 +: 22];
-    assign final_zero = stage_zero[6];
+    assign steer_step = stage_z[22*5+8 +: 14];
+    assign steer_zero = stage_zero[5];
+    assign final_x = stage_x[20*8 +: 20];
+    assign final_angle = stage_z[22*8 +: 22];
+    assign final_zero = stage_zero[8];
 
 endmodule

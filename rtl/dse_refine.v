@@ -66,7 +66,7 @@ module dse_refine (
             busy <= 1'b1;
             cycle <= 9'd3;
         end else begin
-            busy <= (cycle != 9'd349);
+            busy <= (cycle != 9'd353);
             cycle <= cycle + 9'd1;
         end
     end
@@ -98,7 +98,7 @@ module dse_refine (
             first_next <= 1'b0;
             capture_enable <= 1'b0;
         end else begin
-            read_load <= kernel_accept | (busy & ((cycle == 9'd115) | (cycle == 9'd228)));
+            read_load <= kernel_accept | (busy & ((cycle == 9'd116) | (cycle == 9'd230)));
             fraction_load <= read_load;
             kernel_start <= kernel_accept;
             read_on <= read_load | (read_on & ~((column == 3'd5) & (position == 5'd16)));
@@ -137,12 +137,13 @@ module dse_refine (
             result_load <= 1'b0;
             result_valid <= 1'b0;
         end else begin
-            vector_sum <= busy & ((cycle == 9'd109) | (cycle == 9'd222) | (cycle == 9'd335));
-            vector_load <= busy & ((cycle == 9'd109) | (cycle == 9'd222) | ((cycle >= 9'd335) & (cycle <= 9'd339)));
-            vector_lane <= cycle[1:0];
-            magnitude_load <= busy & (cycle == 9'd343);
-            final_step <= busy & (cycle >= 9'd344) & (cycle <= 9'd347);
-            result_load <= busy & (cycle == 9'd347);
+            vector_sum <= busy & ((cycle == 9'd109) | (cycle == 9'd223) | (cycle == 9'd337));
+            vector_load <= busy & ((cycle == 9'd109) | (cycle == 9'd223) | ((cycle >= 9'd337) & (cycle <= 9'd341)));
+            // the lanes follow the sum, lane q selected at counter value 338 + q
+            vector_lane <= cycle[1:0] + 2'd2;
+            magnitude_load <= busy & (cycle == 9'd347);
+            final_step <= busy & (cycle >= 9'd348) & (cycle <= 9'd351);
+            result_load <= busy & (cycle == 9'd351);
             result_valid <= result_load;
         end
     end
@@ -274,6 +275,8 @@ module dse_refine (
     end
 
     // refinement loop bound
+    // The count starts in the cycle after the last accumulate strobe, so it reads one less than the loop length
+    // at the first strobe of the next pass, and 13 bounds the loop at 14 cycles.
     reg [3:0] loop_gap;
 
     always @(posedge refine_clk or negedge rst_n) begin

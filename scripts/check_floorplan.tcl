@@ -158,24 +158,45 @@ foreach bterm [$block getBTerms] {
 check {![llength $misplaced]} "pins: in_ west and out_ east on the band, the rest south in the centre gap ([llength $misplaced] misplaced: [lrange $misplaced 0 4])"
 
 # scan chains, traced from each scan_in through buffers to its scan_out
-proc next_loads {net} {
+# The last flop reaches scan_out through an AND gate whose other input comes from scan_mode.
+proc driven_by_port {net port} {
+  while {$net ne "NULL"} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+      return 1
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {__(buf|clkbuf)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+proc next_loads {net {gated 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
-      lappend found [list flop $inst]
-    } elseif {[regexp {__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$} [[$inst getMaster] getName]]} {
+      lappend found [list flop $inst 0]
+    } elseif {[regexp {__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[next_loads [$output getNet]]
+          lappend found {*}[next_loads [$output getNet] $gated]
         }
       }
+    } elseif {[regexp {__and2_\d+$} $master] && [[$iterm getMTerm] getName] eq "A"
+        && [driven_by_port [[$inst findITerm B] getNet] scan_mode]} {
+      lappend found {*}[next_loads [[$inst findITerm X] getNet] 1]
     }
   }
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
-      lappend found [list port [$bterm getName]]
+      lappend found [list port [$bterm getName] $gated]
     }
   }
   return $found
@@ -195,10 +216,12 @@ for {set index 0} {$index < $scan_chains} {incr index} {
       lappend broken "chain $index after $length flops"
       break
     }
-    lassign [lindex $loads 0] kind item
+    lassign [lindex $loads 0] kind item gated
     if {$kind eq "port"} {
       if {$item ne "scan_out\[$index\]"} {
         lappend broken "chain $index ends at $item"
+      } elseif {!$gated} {
+        lappend broken "chain $index reaches $item without the scan_mode gate"
       }
       break
     }
@@ -220,7 +243,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-check {![llength $broken]} "chains traced from scan_in to scan_out ([join $broken {; }])"
+check {![llength $broken]} "chains traced from scan_in to scan_out through the scan_mode gate ([join $broken {; }])"
 check {[llength $lengths] == 8 && $seen == [llength $scan_flops]} "8 chains hold all [llength $scan_flops] scan flops ($seen traced)"
 check {$longest - $shortest <= 2} "chain lengths $lengths (within 2)"
 

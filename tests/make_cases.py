@@ -131,6 +131,32 @@ def cordic_without_top_step(x0, y0, angles, half_pi, iterations):
     return x, z
 
 
+def cordic_with_start_off(row, delta):
+    """The CORDIC with -x0 - y0 off by delta after iteration 0, in row 3 (x0 < 0, y0 >= 0, where it is y1) or
+    row 4 (x0 < 0, y0 < 0, where it is x1) of the first stage."""
+    def cordic(x0, y0, angles, half_pi, iterations):
+        if x0 == 0 and y0 == 0:
+            return 0, 0
+        if x0 >= 0:
+            x, y, z = x0, y0, 0
+        elif y0 >= 0:
+            x, y, z = y0, -x0, half_pi
+        else:
+            x, y, z = -y0, x0, -half_pi
+        for i in range(iterations):
+            if y >= 0:
+                x, y, z = x + (y >> i), y - (x >> i), z + angles[i]
+            else:
+                x, y, z = x - (y >> i), y + (x >> i), z - angles[i]
+            if i == 0 and x0 < 0:
+                if row == 3 and y0 >= 0:
+                    y += delta
+                if row == 4 and y0 < 0:
+                    x += delta
+        return x, z
+    return cordic
+
+
 def normalize_other_way(x, y):
     """Normalization with shifts 0 and 1 swapped where y alone fits 17 bits."""
     xs, ys, n = normalize(x, y)
@@ -177,6 +203,23 @@ def cordic_top_kernel(rng, vector):
         pre_words, post_words = constant_words(pre, post)
         scale = int(rng.integers(1, 65536))
         if sensitive(pre_words, post_words, scale, "cordic", cordic_without_top_step):
+            return pre_words, post_words, scale
+
+
+def cordic_start_kernel(rng, row):
+    """Constant kernel whose result changes when -x0 - y0 is one off either way in the given row of the
+    CORDIC's first stage.
+
+    Only vectors with x0 < 0 take that sum, and an error of one there seldom reaches a result, so kernels
+    near convergence do not show it.
+    """
+    while True:
+        pre = [tuple(int(v) for v in rng.integers(-300, 300, 2)) for _ in range(4)]
+        post = [tuple(int(v) for v in rng.integers(-300, 300, 2)) for _ in range(4)]
+        pre_words, post_words = constant_words(pre, post)
+        scale = int(rng.integers(1, 65536))
+        if all(sensitive(pre_words, post_words, scale, "cordic", cordic_with_start_off(row, delta))
+               for delta in (-1, 1)):
             return pre_words, post_words, scale
 
 
@@ -364,11 +407,17 @@ def case_zero():
         case.stream.config(scale, True)
         case.send((pre, post))
 
+    # -x0 - y0 in the first CORDIC stage, as y1 and as x1
+    for row in (3, 4):
+        pre, post, scale = cordic_start_kernel(case.rng, row)
+        case.stream.config(scale, True)
+        case.send((pre, post))
+
     # weak echoes, whose sums normalize by 0 and 1
     for shift_bits in (0, 0, 1, 1):
         case.stream.config(DEFAULT_SCALE, True)
         case.send(weak_kernel(case.rng, shift_bits))
-    case.checks.append(("results", 27))
+    case.checks.append(("results", 29))
     case.checks.append(("magnitude_zero", [1, 3, 6]))
     return case.finish()
 
@@ -437,7 +486,8 @@ def case_reset():
     case.last = None
     case.send(case.echoes(0.8, 4))
     case.send(case.echoes(1.0, 4))
-    case.send(case.echoes(1.2, 4))
+    # the latency is over a slot, so this one comes late enough for the previous result to leave before the reset
+    case.send(case.echoes(1.2, 4), spacing=LATENCY_CYCLES)
 
     # in the cycle after a last word, then an early kernel that is not an overrun
     case.stream.reset(2)
@@ -580,7 +630,7 @@ def case_bypass():
     case.send(case.echoes(1.2, 6))
 
     # in the cycle after a last word, then an early kernel that is not an overrun
-    case.send(case.echoes(1.3, 6))
+    case.send(case.echoes(1.3, 6), spacing=LATENCY_CYCLES)
     case.stream.reset(2)
     case.last = None
     case.send(case.echoes(0.3))
