@@ -16,7 +16,7 @@ export BUILD_DIR TOP DESIGN_FILES CLOCK_PERIOD_NS
 B := $(BUILD_DIR)
 COMMON := flow/platform.tcl flow/settings.tcl flow/open.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn place_global place cts route_global route final signoff ci-flow clean FORCE
+.PHONY: all synth floorplan pdn place_global place cts route_global route eco final signoff ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -28,6 +28,7 @@ place: $(B)/5_place.odb $(B)/reports/place_timing_func.txt $(B)/reports/place_ti
 cts: $(B)/6_cts.odb
 route_global: $(B)/7_route_global.odb
 route: $(B)/8_route.odb
+eco: $(B)/9_eco.odb
 final: $(B)/final.odb $(B)/final.gds $(B)/reports/route.png
 
 # Each stage reruns when the content of its inputs changes, not their dates: its .md5 file is rewritten only
@@ -84,8 +85,16 @@ $(B)/8_route.md5: $(B)/7_route_global.odb flow/route.tcl $(COMMON) FORCE
 $(B)/8_route.odb: $(B)/8_route.md5
 	$(OPENROAD) -exit -no_splash flow/route.tcl > $(B)/logs/8_route.log 2>&1 || (tail -20 $(B)/logs/8_route.log; false)
 
+# timing ECO on the routed database
+$(B)/9_eco.md5: $(B)/8_route.odb flow/extract.tcl flow/eco.tcl $(COMMON) FORCE
+	$(checksum)
+$(B)/9_eco.odb: $(B)/9_eco.md5
+	$(OPENROAD) -exit -no_splash flow/extract.tcl > $(B)/logs/9_extract.log 2>&1 || (tail -20 $(B)/logs/9_extract.log; false)
+	$(OPENROAD) -exit -no_splash flow/eco.tcl > $(B)/logs/9_eco.log 2>&1 || (tail -20 $(B)/logs/9_eco.log; false)
+	@head -4 $(B)/reports/eco_timing.txt
+
 # final database, DEF, netlist, parasitics and GDS
-$(B)/final.md5: $(B)/8_route.odb flow/final.tcl $(COMMON) FORCE
+$(B)/final.md5: $(B)/9_eco.odb flow/final.tcl $(COMMON) FORCE
 	$(checksum)
 $(B)/final.odb: $(B)/final.md5
 	$(OPENROAD) -exit -no_splash flow/final.tcl > $(B)/logs/final.log 2>&1 || (tail -20 $(B)/logs/final.log; false)

@@ -284,6 +284,11 @@ each lane's accumulators and its product register, the CORDIC, the angle table, 
 and the output register. The macro clock pins hang on the register tree, each ``clk1`` beside the registers that
 capture its read data and each ``clk0`` beside the write registers on its strip side.
 
+The tree is the flow's own. A ``clkbuf_16`` beside the mux drives a trunk north through the centre gap to branch
+drivers in the band, which feed the band's west, centre and east, the macro rows, the strips and the clock gates.
+Taps of at most 32 sinks within 200 um sit at the ends, and delay cells ahead of early branches and taps balance
+the arrivals. The target is 250 ps of skew at ss over every register and macro clock pin.
+
 ``rst_n`` asserts asynchronously and is released through ``dse_reset_sync``, two flip-flops on the muxed clock,
 which ``scan_mode`` bypasses. Reset clears the control state, the configuration (to its defaults), the tracker's
 seed and any kernel in flight. Datapath registers have no reset. The reset must be at least 2 cycles long, which
@@ -310,8 +315,7 @@ Floorplan
 
 The outline was derived from the measured standard-cell area at 44% starting utilization, counted as
 ``initialize_floorplan -utilization`` counts it (cells plus macros over the core), and an aspect ratio of 1.6:1.
-It is now fixed, from the synthesis of run r3, and the flow sets the core
-size directly:
+It is fixed from the synthesis of run r3, and the flow sets the core size directly:
 
 ==================================  =====================================
 Item                                Value
@@ -322,6 +326,9 @@ core                                2880.06 by 1795.20 um (1.604:1)
 die                                 2900.52 by 1817.92 um
 starting utilization                44.14%
 ==================================  =====================================
+
+The RTL of revision A is frozen on run r3, together with this outline. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, and the run record that makes it gives that reason.
 
 The macros stand in a north row (quadrants 0 and 1) and a south row (quadrants 2 and 3). From west to east each
 row holds a pre macro, a 60 um pair channel, a post macro, the centre gap, a post macro, a pair channel and a

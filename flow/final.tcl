@@ -1,6 +1,6 @@
 # Fill, final database, DEF, netlist and parasitics
 set ::clock_tree_built 1
-set stage_input $::env(BUILD_DIR)/8_route.odb
+set stage_input $::env(BUILD_DIR)/9_eco.odb
 source flow/open.tcl
 set block [ord::get_db_block]
 

@@ -3,7 +3,7 @@ Runs
 
 One row per run of the flow on the full design. Setup figures are at ss_100C_1v60 and hold at ff_n40C_1v95, in the
 ``func`` mode, with scan flops, clock gates, 5% OCV and the specification's uncertainty. Placement figures use
-placement parasitics and ideal clocks.
+placement parasitics and ideal clocks. Routed runs give sign-off's figures, on its own extraction.
 
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 Run    Commit   Stage reached             WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
@@ -12,6 +12,13 @@ p2     239daf0  detailed placement        -0.618    -7.978    +0.050    not run 
                                                                                          44.03% utilization
 p3     eb3cccf  detailed placement        -0.255    -2.111    +0.051    not run   n/a    0.356 mm2 cells,
                                                                                          44.10% utilization
+r2     eb3cccf  routed, sign-off of       +0.068    0         +0.030    0         clean  0.434 mm2 cells,
+                timing, layout, decks                                                    47% with macros and taps
+r3     f5a9b3f  routed, full sign-off     +0.500    0         +0.020    0         clean  67,505 cells synthesized,
+                (SIGNOFF FAIL)                                                           44.14% utilization
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 
-Records: ``p2_trial_placement.rst``, ``p3_lane_pipeline.rst``.
+Run r2 took the RTL of eb3cccf with the first versions of the clock tree and routing scripts, which were not
+committed in that form. Run r3 is the RTL of f5a9b3f with the flow of the commit that adds its record.
+
+Records: ``p2_trial_placement.rst``, ``p3_lane_pipeline.rst``, ``r2_first_route.rst``, ``r3_first_signoff.rst``.

@@ -47,6 +47,27 @@ name = ["quad*.u_pre.u_macro/addr0*", "quad*.u_pre.u_macro/addr1*", "quad*.u_pre
         "quad*.u_post.u_macro/addr0*", "quad*.u_post.u_macro/addr1*", "quad*.u_post.u_macro/wmask0*"]
 reason = "Liberty limit of 0.04 ns that no driver meets; the SDC holds these pins to 0.75 ns"
 
+# The input word's top six bits are reserved, and the interface ignores them.
+[[allow]]
+what = "unread_input"
+names = ["in_data[98]", "in_data[99]", "in_data[100]", "in_data[101]", "in_data[102]", "in_data[103]"]
+reason = "reserved bits [103:98] of the input word, ignored by the interface"
+
+# reset
+# In shift, scan_mode takes the synchronizer out of the reset path, so the tester holds the flops in reset
+# directly. In capture and in functional operation rst_n is released through the two-stage synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan shift: scan_mode bypasses the reset synchronizer and the tester drives the reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the two-stage synchronizer u_reset_sync"
+
 # Budgets that the specification leaves open: in capture the scan pins carry the data ports' budgets, and in
 # shift the functional ports are held to the scan pins' budgets.
 [[timing.port]]

@@ -1,0 +1,80 @@
+# Timing ECO on the routed database, with parasitics extracted from its wires
+set ::clock_tree_built 1
+set stage_input $::env(BUILD_DIR)/8_route.odb
+source flow/open.tcl
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# parasitics from flow/extract.tcl
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/eco_$corner.spef
+}
+
+set report $build/reports/eco_timing.txt
+report_worst_slack -max -digits 3 > $report
+report_tns -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -min -digits 3 >> $report
+puts [read [set file [open $report]]][close $file]
+
+# repair
+# Only new and resized cells may move, so every other cell is locked while the placement is legalized.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# Small margins, because the parasitics are now the extracted ones.
+set eco_setup_margin 0.02
+set eco_hold_margin 0.02
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+set moved {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend moved $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The wires of every net on a new, resized or moved cell are taken out and routed again.
+set rerouted 0
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "eco: [llength $moved] new or changed cells, $rerouted nets rerouted"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+if {[llength $moved]} {
+  detailed_route -droute_end_iter $route_iterations -output_drc $build/reports/eco_drc.rpt -verbose 1
+  for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+    repair_antennas $antenna_diode -iterations 1
+    detailed_route -droute_end_iter $route_iterations -output_drc $build/reports/eco_drc.rpt -verbose 1
+  }
+}
+check_antennas -report_file $build/reports/antenna_eco.txt
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+global_connect
+
+write_db $build/9_eco.odb

@@ -7,45 +7,62 @@ complex lanes over three refinement passes that steer the axial shift through a 
 axial, lateral and elevational shifts with the correlation magnitude on a 64-bit result port. It is
 revision A of the block, before the two functional ECOs.
 
-![placed design, run p3](runs/p3_place.png)
+![routed design, run r3](runs/r3_route.png)
 
 The specification is `doc/plan.rst` with the port-level description in `doc/interface.rst`, and the design
 review's findings are in `doc/design_review.rst`.
 
 ## Targets and results
 
-The bench figures come from this commit (`make ci`). The layout figures come from commit eb3cccf, run p3 of
-`runs/runs.rst`, whose RTL had three CORDIC iterations a cycle, a 13-cycle loop and a latency of 350. The RTL of
-this commit (two iterations a cycle, run r3) is being taken through the clock tree and routing. Nothing is
-signed off yet.
+Figures come from run r3 of `runs/runs.rst`: the RTL of commit f5a9b3f with the flow of the commit that adds
+`runs/r3_first_signoff.rst`, built with `make final` and judged by a full `signoff run signoff/dse.toml --record`. The
+verdict was SIGNOFF FAIL: 26 checks passed, and rtl, clocks and electrical failed. Their items now stand in
+`signoff/pending`. The design is not signed off.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| slot | 352 cycles | 352 cycles | bench, workload run |
+| slot | 352 cycles | 352 cycles on the RTL, the synthesized and the final netlist | bench and gate simulation |
 | throughput | 227,000 kernels/s | 227,272 kernels/s | from the slot |
-| kernel latency | at most 356 cycles, equal for all | 354 cycles, equal | bench, every run |
+| kernel latency | at most 356 cycles, equal for all | 354 cycles, equal, on all three | bench and gate simulation |
 | refinement loop | at most 14 cycles | 14 cycles | `tests/loop_length.sh` |
-| clk | 12.5 ns at ss_100C_1v60 with OCV | -0.255 ns worst setup slack at placement | run p3 |
-| hold at ff_n40C_1v95 | not negative | +0.051 ns at placement | run p3 |
-| starting utilization | 44% | 44.14% | floorplan of this commit |
-| outline | about 1.6:1 | 2880.1 by 1795.2 um core, 2900.5 by 1817.9 um die | floorplan of this commit |
-| scan | 8 chains | 8 chains of 341 to 342 flops | run p3 |
-| standard cells | about 38,000 placed (estimate) | 67,505 synthesized | synthesis of this commit |
-| bench, coverage, mutants | pass | pass: 100% of lines and branches, mutants 28 of 30 and 19 of 20 | `make ci` |
-| static IR drop | 3% per rail | not measured | open |
-| routing, DRC, LVS | clean | not run on this RTL | open |
+| clk | 12.5 ns at ss_100C_1v60 with OCV | +0.500 ns worst setup slack | sign-off, run r3 |
+| hold at ff_n40C_1v95 | not negative, both modes | +0.024 ns (`func`), +0.020 ns (`shift`) | sign-off, run r3 |
+| clock skew at ss | 250 ps | 762 ps on the routed layout (235 ps at the tree stage): missed | `scripts/clock_report.tcl`, run r3 |
+| clock-pin slew at tt | 150 ps | 204 ps on 116 of 2862 pins: missed | sign-off clocks, pending |
+| slew limit | 0.75 ns (SDC) | one clock pin at 0.810 ns: missed | sign-off electrical, pending |
+| static IR drop | 3% per rail | 0.61% VPWR, 0.62% VGND at 106 mW | sign-off, run r3 |
+| routing, antenna, DRC, LVS | clean | clean | sign-off, run r3 |
+| starting utilization | 44% | 44.14% | run r3 |
+| outline | about 1.6:1 | 2880.06 by 1795.20 um core, 2900.52 by 1817.92 um die | run r3 |
+| scan | 8 chains | 8 chains of 357 to 358 flops, shift simulation passes on the final netlist | `tests/scan_shift.sh` |
+| standard cells | about 38,000 placed (estimate) | 67,505 synthesized, 76,235 after routing repair | run r3 |
+| bench, coverage, mutants | pass | pass: 100% of lines and branches, mutants 28 of 30 and 19 of 20 | sign-off, run r3 |
+| final netlist against the synthesized one | equal | proved equal | sign-off equiv, run r3 |
+| final netlist against the RTL | equal | fails over random cycles: 16 RTL registers merged by synthesis | sign-off rtl, pending |
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL (four lanes, eight macros), the self-checking
-testbench with eleven runs, the constraints for both modes, and the flow through detailed placement with the
-designed floorplan, power grid and scan chains. The flow scripts for the clock tree, global and detailed
-routing, the final database and the GDS are in this commit.
+RTL freeze is declared on run r3 (RTL of commit f5a9b3f). From here an RTL change needs a reason from a report, a
+review or a failing test, written in the run record that makes it.
+
+Closed: the specification, the reference model, the full RTL, the self-checking testbench with eleven runs,
+constraints for both modes, and the whole flow from synthesis to the GDS with its own clock tree, a timing ECO
+stage on the routed database, and the full sign-off run. Coverage runs in CI.
 
 Open:
 
-- The full `signoff run signoff/dse.toml` on this RTL, with the IR drop, skew and scan-shift checks on the final
-  netlist. RTL freeze is not declared yet.
+- Clock skew at ss is 762 ps on the routed layout against the specification's 250 ps. The tree is balanced on
+  estimated clock wires, and after routing the free-running branches arrive about 0.5 ns earlier than the gated
+  ones. Two attempts so far (the tool's tree in run r2 at 765 ps, the own tree in run r3). The next step is a
+  skew step on extracted parasitics in the ECO stage.
+- The final netlist differs from the RTL over random cycles (out_data[63] and 528 registers), because flat
+  synthesis merged 16 registers into equal ones: the lanes' multiply, accumulate and first strobes into lane 0's,
+  result_axial[15], u_tracker.seed[15] and u_phase.table_triple[0]. From reset the netlists match the RTL
+  (equivalence and gate simulation pass). The registers are to be kept apart in synthesis.
+- Clock-pin slew at tt (204 ps against 150 ps) and one clock pin at 0.810 ns against the SDC's 0.75 ns, both
+  listed in `signoff/pending`: taps of 32 sinks are too large, and one branch net needs a repeater.
+- Global-route repair uses a clock delay cell as a fanout buffer (0.92 ns on the shift update). The cell is not
+  yet kept out of repair.
 - The ECOs (step clamp, low-correlation hold) are not started.
 - The cell count is well above the requirements' estimate (see the specification, section Size).
 - Surviving mutants that no pin-level test reaches: a power-saving enable of the CORDIC stuck on, a post macro's
@@ -62,7 +79,7 @@ sky130_sram_macros, and Python 3 with NumPy and pytest.
 
 The test command is `make ci` (what `.ci/run` calls): the model's tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its checks and the floorplan check,
-and `signoff run --early` on the placed database. It takes about 20 minutes.
+and `signoff run --early` on the placed database. It takes about 25 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route_global`, `make route`,
 `make final` (database, netlist, DEF and GDS), `make signoff` (everything, then the full sign-off and the
