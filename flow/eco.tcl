@@ -18,16 +18,24 @@ report_worst_slack -min -digits 3 >> $report
 report_tns -min -digits 3 >> $report
 puts [read [set file [open $report]]][close $file]
 
-# repair
 # Only new and resized cells may move, so every other cell is locked while the placement is legalized.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+global_route -start_incremental
+
+# skew
+source flow/clock_skew.tcl
+# Port budgets count from the registers' mean clock arrival, which the delay cells have moved.
+read_sdc constraints/$mode.sdc
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# repair
 # Small margins, because the parasitics are now the extracted ones.
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
-global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 

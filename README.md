@@ -53,8 +53,11 @@ Open:
 
 - Clock skew at ss is 762 ps on the routed layout against the specification's 250 ps. The tree is balanced on
   estimated clock wires, and after routing the free-running branches arrive about 0.5 ns earlier than the gated
-  ones. Two attempts so far (the tool's tree in run r2 at 765 ps, the own tree in run r3). The next step is a
-  skew step on extracted parasitics in the ECO stage.
+  ones. Two attempts so far (the tool's tree in run r2 at 765 ps, the own tree in run r3). A third, a skew step
+  on extracted parasitics in the ECO stage (`flow/clock_skew.tcl`), is in the flow since the commit after run
+  r3's. In a trial on run r3's routed database it gave 332 ps at ss (737 ps before, both on max-RC extraction),
+  with setup +0.402 ns, hold +0.012 ns and a clean reroute. It has not been through sign-off, and inserted cells
+  read 50 to 70 ps slower on the routed wires than the step expects.
 - The final netlist differs from the RTL over random cycles (out_data[63] and 528 registers), because flat
   synthesis merged 16 registers into equal ones: the lanes' multiply, accumulate and first strobes into lane 0's,
   result_axial[15], u_tracker.seed[15] and u_phase.table_triple[0]. From reset the netlists match the RTL
