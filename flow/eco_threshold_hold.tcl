@@ -178,5 +178,6 @@ if {[file size $build/reports/eco_drc.rpt] > 0} {
 }
 global_connect
 
-write_db $build/9_eco.odb
+# The timing round of flow/eco.tcl follows on this database, with its own extraction.
+write_db $build/9_eco_1.odb
 eco::write_chains $build/reports/scan_chains.txt $chains
