@@ -123,11 +123,16 @@ $(B)/final.gds: $(B)/final_gds.md5
 	  --out $@ > $(B)/logs/gds.log 2>&1 || (tail -20 $(B)/logs/gds.log; false)
 	@tail -1 $(B)/logs/gds.log
 
-# Sign-off, then the project's own checks on the final layout and netlist. Every check runs, and any failure
-# fails the target.
+# Sign-off of the three revisions: revision A (signoff-dse), A with ECO 1 (signoff-eco1) and B (signoff-eco2),
+# side by side, each with the project's own checks on its final layout and netlist. Every check runs, and any
+# failure fails the target.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv in place of comparing them.
 SIGNOFF_ARGS ?=
-signoff: $(B)/final.gds $(B)/reports/route.png
+.PHONY: signoff-dse
+signoff:
+	$(MAKE) -k -j3 signoff-dse signoff-eco1 signoff-eco2
+
+signoff-dse: $(B)/final.gds $(B)/reports/route.png
 	status=0; \
 	signoff run signoff/dse.toml $(SIGNOFF_ARGS) || status=1; \
 	tests/scan_shift.sh $(B)/final.v $(B)/reports/scan_chains.txt || status=1; \

@@ -75,9 +75,14 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final_gds.md5
 	  --out $$@ > $$($(1)_DIR)/logs/gds.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/gds.log; false)
 	@tail -1 $$($(1)_DIR)/logs/gds.log
 
+# picture of the routed layout, with the ECO's cells marked
+$$($(1)_DIR)/reports/route.png: $$($(1)_DIR)/final.odb flow/image.tcl
+	BUILD_DIR=$$($(1)_DIR) STAGE=route ECO_PREFIX=$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -gui -exit -no_splash \
+	  flow/image.tcl > $$($(1)_DIR)/logs/image_route.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/image_route.log; false)
+
 # Sign-off, then the project's own checks on the ECO's layout and netlist, the cell count among them. Every check
 # runs, and any failure fails the target.
-signoff-$(1): $$($(1)_DIR)/final.gds
+signoff-$(1): $$($(1)_DIR)/final.gds $$($(1)_DIR)/reports/route.png
 	status=0; \
 	signoff run signoff/dse_$(1).toml $$(SIGNOFF_ARGS) || status=1; \
 	BUILD=$$($(1)_DIR)/verif/scan_shift tests/scan_shift.sh $$($(1)_DIR)/final.v $$($(1)_DIR)/reports/scan_chains.txt || status=1; \

@@ -761,7 +761,9 @@ proc eco::repair_patch {margin} {
   set before [llength [$block getInsts]]
   estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 10
-  repair_timing -setup -setup_margin $margin -skip_buffer_removal -repair_tns 100
+  # Sizing only: pin swaps, clones and load splits connect to the held nets around the change (ODB-0373 on run
+  # r6's layout), and the timing round on the extraction that follows the change's routing does the rest.
+  repair_timing -setup -setup_margin $margin -sequence sizeup -repair_tns 100
   foreach object $held {
     $object setDoNotTouch 0
   }

@@ -1,5 +1,6 @@
 # Hand-off views, included by the Makefile after the flow's targets
-# HANDOFF_BUILD names the revision's build folder: make handoff HANDOFF_BUILD=build/eco1
+# make handoff writes the views of all three revisions (revision A, A with ECO 1, B), one after another;
+# make handoff-revision HANDOFF_BUILD=build/eco1 writes one revision's.
 
 HANDOFF_BUILD ?= $(B)
 H := $(HANDOFF_BUILD)/handoff
@@ -13,9 +14,14 @@ HANDOFF_RUN = BUILD_DIR=$(HANDOFF_BUILD) $(OPENROAD) -exit -no_splash flow/hando
 HANDOFF_VIEWS := $(H)/$(TOP).gds $(H)/$(TOP).v $(H)/$(TOP).lef $(HANDOFF_CORNERS:%=$(H)/$(TOP)_%.spef) \
   $(HANDOFF_MODES:%=$(H)/$(TOP)_%.sdc) $(HANDOFF_CORNERS:%=$(H)/$(TOP)_%.lib)
 
-.PHONY: handoff
-.NOTPARALLEL: handoff
-handoff: $(HANDOFF_VIEWS)
+HANDOFF_REVISIONS := $(B) build/eco1 build/eco2
+
+.PHONY: handoff handoff-revision
+.NOTPARALLEL: handoff handoff-revision
+handoff:
+	for build in $(HANDOFF_REVISIONS); do $(MAKE) handoff-revision HANDOFF_BUILD=$$build || exit 1; done
+
+handoff-revision: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
 $(H)/$(TOP).gds: $(HANDOFF_BUILD)/final.gds

@@ -1,0 +1,49 @@
+#!/bin/bash
+# Short excerpt of one sign-off run's timing and IR reports, for a committed record in runs/
+# usage: scripts/signoff_excerpt.sh SIGNOFF_DIR LABEL > runs/FILE.txt
+# For each mode and corner it prints the five worst setup and hold paths of sign-off's own reports, and for each
+# supply net the summary of sign-off's IR report. Paths that start or end at an SRAM rest on the SRAMs' typical
+# views only and are marked as estimates. A report that is missing or has no path fails the script.
+set -euo pipefail
+dir=$1
+label=$2
+test -f "$dir/report.json" || { echo "signoff_excerpt: no report.json in $dir" >&2; exit 1; }
+verdict=$(python3 -c 'import json,sys; r=json.load(open(sys.argv[1])); print(r["name"], r["verdict"])' "$dir/report.json")
+echo "Sign-off excerpt of $label ($verdict), written by scripts/signoff_excerpt.sh from sign-off's reports."
+echo "Slack in ns; [estimate] marks a path through an SRAM, whose timing views are typical only."
+status=0
+for mode in func shift; do
+  for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
+    for kind in setup hold; do
+      file=$dir/timing/$mode/$corner/$kind.rpt
+      echo
+      echo "== $mode $corner $kind"
+      if [ ! -s "$file" ]; then
+        echo "   missing: $file"
+        status=1
+        continue
+      fi
+      lines=$(awk '/^Startpoint:/{s=$2} /^Endpoint:/{e=$2} /^Path Group:/{g=$3}
+        /slack \(/{mark = (s ~ /u_macro/ || e ~ /u_macro/) ? "  [estimate]" : ""
+                   printf "%10s  %-12s %s -> %s%s\n", $1, g, s, e, mark}' "$file" | sort -g | head -5)
+      if [ -z "$lines" ]; then
+        echo "   no path in $file"
+        status=1
+        continue
+      fi
+      echo "$lines"
+    done
+  done
+done
+for net in VPWR VGND; do
+  file=$dir/ir/$net.log
+  echo
+  echo "== IR $net"
+  if ! grep -q "Percentage drop" "$file" 2>/dev/null; then
+    echo "   missing: IR summary in $file"
+    status=1
+    continue
+  fi
+  sed -n '/IR report/,/Percentage drop/p' "$file" | grep -v "^#" | sed 's/^/   /'
+done
+exit $status
