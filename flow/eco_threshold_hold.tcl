@@ -94,25 +94,61 @@ foreach {iterm port} $targets {
 }
 
 # placement, clock and scan
-# Only the new cells are sized and buffered, to a margin that covers the placement estimate. Each new register
-# takes the clock leaf of the nearest scale register.
-eco::place_near $eco::added
-set chains [eco::read_chains $::env(ECO_CHAINS)]
-foreach register {shadow active} {
-  foreach flop [dict values [dict get $threshold $register]] {
-    lassign [$flop getLocation] x y
-    set best {}
-    foreach other $scale {
-      lassign [$other getLocation] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance $other]
-      }
+# Each copy of the threshold sits at the scale register nearest to what it serves and takes that register's clock
+# leaf: the shadow copy beside the input word's threshold field, the active copy beside the magnitude that it is
+# compared with. Placed at the mean of their connections instead, both copies landed 1,000 um from the
+# comparison, and the wires across took 99 buffers in the placement estimate (trial on run r6's layout). The
+# other new cells are then placed at the mean of their connections, and only the new cells are sized and
+# buffered, to a margin that covers the placement estimate.
+proc centre {insts} {
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+proc nearest {insts point} {
+  lassign $point x y
+  set best {}
+  foreach inst $insts {
+    lassign [$inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
     }
-    [$flop findITerm CLK] connect [eco::pin_net [lindex $best 1] CLK]
+  }
+  return [lindex $best 1]
+}
+set served [dict create \
+  shadow [lmap bit [lsort -integer [dict keys $data]] {if {$bit >= 32 && $bit < 42} {dict get $data $bit} else continue}] \
+  active [lmap bit [lsort -integer [dict keys $magnitude]] {if {$bit >= 6} {dict get $magnitude $bit} else continue}]]
+set chains [eco::read_chains $::env(ECO_CHAINS)]
+set flops {}
+foreach register {shadow active} {
+  set leaf [nearest $scale [centre [dict get $served $register]]]
+  puts "eco: $register threshold beside [$leaf getName], on its clock leaf"
+  foreach flop [dict values [dict get $threshold $register]] {
+    $flop setLocation {*}[$leaf getLocation]
+    $flop setPlacementStatus PLACED
+    [$flop findITerm CLK] connect [eco::pin_net $leaf CLK]
     set chains [eco::join_chain $chains $flop]
+    lappend flops $flop
   }
 }
+# A new cell that drives only a register's data pin is that register's next-state logic and sits at the register,
+# so that only the data and the shared enables cross to it. Placed at the mean of its connections instead, each
+# threshold register's select landed 330 um from its register, with buffers on both wires (same trial).
+set others [lmap inst $eco::added {if {$inst in $flops} continue else {set inst}}]
+eco::place_near $others
+set at_register {}
+foreach inst $others {
+  set outputs [lmap iterm [$inst getITerms] {if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {set iterm} else continue}]
+  if {[llength $outputs] != 1} continue
+  set sinks [lmap iterm [[[lindex $outputs 0] getNet] getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  if {[llength $sinks] != 1 || [[[lindex $sinks 0] getMTerm] getName] ne "D"} continue
+  $inst setLocation {*}[[[lindex $sinks 0] getInst] getLocation]
+  lappend at_register $inst
+}
+puts "eco: [llength $at_register] next-state cells placed at their registers"
+eco::place_near [lmap inst $others {if {$inst in $at_register} continue else {set inst}}]
 eco::repair_patch 0.3
 
 set locked {}
