@@ -39,23 +39,33 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.md5
 	@grep -E "cells|Chip area" $$($(1)_DIR)/reports/synth_stat.txt | head -3
 
 # the change on the routed database
-# The change's own stage sizes the new cells on placement estimates, routes them and writes round 1. Round 2 is
-# the flow's timing round (flow/eco.tcl, no skew step) on an extraction of that layout: trials on run r5's layout
-# missed setup by 0.03 ns at the warp's address registers and slew by 0.03 ns at new diodes after round 1 alone.
-$$($(1)_DIR)/9_eco.md5: $$($(1)_DIR)/1_synth.v $(2)/final.odb $(2)/reports/scan_chains.txt eco/$(1)/patch.v \
-    $(3) flow/eco_netlist.tcl flow/extract.tcl flow/eco.tcl $$(COMMON) FORCE
+# The change's own stage sizes the new cells on placement estimates, routes them and writes round 1. Rounds 2 and
+# 3 are the flow's timing rounds (flow/eco.tcl, no skew step), each on a fresh extraction of the last. Trials
+# on run r5's layout missed setup by 0.03 ns at the warp's address registers and slew by 0.03 ns at new diodes
+# after round 1 alone. On run r6's layout, ECO 1 after round 2 missed slew by 0.10 ns at one old gate, whose
+# load round 2 had resized and moved: the third round repairs what the second one's placement changed.
+ECO_LAST_ROUND := 3
+$$($(1)_DIR)/9_eco_1.md5: $$($(1)_DIR)/1_synth.v $(2)/final.odb $(2)/reports/scan_chains.txt eco/$(1)/patch.v \
+    $(3) flow/eco_netlist.tcl $$(COMMON) FORCE
 	$$(checksum)
-$$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.md5
+$$($(1)_DIR)/9_eco_1.odb: $$($(1)_DIR)/9_eco_1.md5
 	BUILD_DIR=$$($(1)_DIR) ECO_START=$(2)/final.odb ECO_CHAINS=$(2)/reports/scan_chains.txt \
 	  $$(OPENROAD) -exit -no_splash $(3) > $$($(1)_DIR)/logs/9_eco_1.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/9_eco_1.log; false)
 	@grep -E "^eco:" $$($(1)_DIR)/logs/9_eco_1.log
-	BUILD_DIR=$$($(1)_DIR) ECO_ROUND=2 $$(OPENROAD) -exit -no_splash flow/extract.tcl > $$($(1)_DIR)/logs/9_extract_2.log 2>&1 || \
-	  (tail -20 $$($(1)_DIR)/logs/9_extract_2.log; false)
-	BUILD_DIR=$$($(1)_DIR) ECO_ROUND=2 $$(OPENROAD) -exit -no_splash flow/eco.tcl > $$($(1)_DIR)/logs/9_eco_2.log 2>&1 || \
-	  (tail -20 $$($(1)_DIR)/logs/9_eco_2.log; false)
-	@head -4 $$($(1)_DIR)/reports/eco_timing_2.txt; grep -E "^(eco round|antenna)" $$($(1)_DIR)/logs/9_eco_2.log
-	cp $$($(1)_DIR)/9_eco_2.odb $$@
-$$($(1)_DIR)/reports/scan_chains.txt: $$($(1)_DIR)/9_eco.odb ;
+$$($(1)_DIR)/reports/scan_chains.txt: $$($(1)_DIR)/9_eco_1.odb ;
+
+$$($(1)_DIR)/9_eco.md5: $$($(1)_DIR)/9_eco_1.odb flow/extract.tcl flow/eco.tcl eco/eco.mk $$(COMMON) FORCE
+	$$(checksum)
+$$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.md5
+	for round in $$$$(seq 2 $$(ECO_LAST_ROUND)); do \
+	  BUILD_DIR=$$($(1)_DIR) ECO_ROUND=$$$$round $$(OPENROAD) -exit -no_splash flow/extract.tcl \
+	    > $$($(1)_DIR)/logs/9_extract_$$$$round.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/9_extract_$$$$round.log; exit 1; }; \
+	  BUILD_DIR=$$($(1)_DIR) ECO_ROUND=$$$$round $$(OPENROAD) -exit -no_splash flow/eco.tcl \
+	    > $$($(1)_DIR)/logs/9_eco_$$$$round.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/9_eco_$$$$round.log; exit 1; }; \
+	  head -4 $$($(1)_DIR)/reports/eco_timing_$$$$round.txt; grep -E "^(eco round|antenna)" $$($(1)_DIR)/logs/9_eco_$$$$round.log; \
+	done
+	cp $$($(1)_DIR)/9_eco_$$(ECO_LAST_ROUND).odb $$@
+
 
 # final database, DEF, netlist, parasitics and GDS
 $$($(1)_DIR)/final.md5: $$($(1)_DIR)/9_eco.odb flow/final.tcl $$(COMMON) FORCE
