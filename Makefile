@@ -130,7 +130,21 @@ $(B)/final.gds: $(B)/final_gds.md5
 SIGNOFF_ARGS ?=
 .PHONY: signoff-dse
 signoff:
-	$(MAKE) -k -j3 signoff-dse signoff-eco1 signoff-eco2
+	status=0; \
+	$(MAKE) -k -j3 signoff-dse signoff-eco1 signoff-eco2 || status=1; \
+	$(MAKE) loop-length || status=1; \
+	exit $$status
+
+# The refinement loop's length in each revision's RTL (tests/loop_length.sh reads the RTL's hierarchy)
+.PHONY: loop-length
+loop-length: build/eco1/src/patched build/eco2/src/patched
+	status=0; \
+	tests/loop_length.sh || status=1; \
+	for eco in eco1 eco2; do \
+	  BUILD=build/$$eco/verif/loop_length tests/loop_length.sh \
+	    $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/$$eco/design.json) || status=1; \
+	done; \
+	exit $$status
 
 signoff-dse: $(B)/final.gds $(B)/reports/route.png
 	status=0; \
