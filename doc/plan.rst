@@ -163,9 +163,9 @@ On the routed database, the ECO's logic is a small module of its own (``eco/eco1
 the existing netlist, and the rest of the layout stays as it is. The step clamp sits between the step registers
 and the shift update. The limit of the final mean term acts where the result and seed registers load: when the
 term lies outside -512 to +512 they take s3 + 512 or s3 - 512 in place of the existing adder's sum, which equals
-limiting the term before the add, so the adder is not rebuilt. On a trial on run r5's layout the step clamp left
-0.18 to 0.21 ns of setup slack at the warp's address registers (1.64 ns before) and about 1.9 ns at the shift
-registers, and the ECO added 152 cells.
+limiting the term before the add, so the adder is not rebuilt. In the release run (run r7, record
+``runs/eco1_step_clamp.rst``) the step clamp left +0.16 to +0.21 ns of setup slack at the warp's address
+registers (+1.64 ns before) and +1.96 ns at the shift registers, and the ECO added, resized or moved 175 cells.
 
 ECO 2 (low-correlation hold, revision B) adds the active threshold T (10 bits). When ``magnitude >> 6`` is
 less than T, the quality bit is clear and the seed register keeps its value, except that on the first
