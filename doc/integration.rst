@@ -14,9 +14,10 @@ with 328.9 ps.
 Views
 -----
 
-``make handoff`` builds the views of revision A from its final database into ``build/dse/handoff``. An ECO
-revision gets its views from its own build folder, for example ``make handoff HANDOFF_BUILD=build/eco1``. The
-views are built, never committed. On run r6's database the target takes about 8 minutes.
+``make handoff`` builds the views of each of the three revisions from its final database: revision A into
+``build/dse/handoff``, revision A with ECO 1 into ``build/eco1/handoff`` and revision B into
+``build/eco2/handoff``. ``make handoff-revision HANDOFF_BUILD=build/eco1`` builds one revision's. The views are
+built, never committed. A revision takes about 6 to 8 minutes.
 
 ==============  ======================================  ==============================================================
 View            File                                    Source
@@ -192,15 +193,34 @@ What the views leave out
 Revisions
 ---------
 
-Revision A is the base netlist, and its views are the only ones built so far. ECO 1 (the step clamp) limits the
-axial updates inside the refinement loop. It changes the axial results' values but nothing at the ports or in the
-word formats. ECO 2 (the low-correlation hold, revision B, which also has the step clamp) starts to use the
-``threshold`` field, bits [41:32] of the configuration word, which revision A ignores. Below the threshold the
-result's quality bit is clear and the tracker keeps its seed. The interface description (section Revisions) gives
-the exact rules, and the specification (section Revision changes) the arithmetic.
+Revision A is the base netlist. ECO 1 (the step clamp) limits the axial updates inside the refinement loop. It
+changes the axial results' values but nothing at the ports or in the word formats. ECO 2 (the low-correlation
+hold, revision B, which also has the step clamp) starts to use the ``threshold`` field, bits [41:32] of the
+configuration word, which revision A ignores. Below the threshold the result's quality bit is clear and the
+tracker keeps its seed. The interface description (section Revisions) gives the exact rules, and the
+specification (section Revision changes) the arithmetic. A top that writes a threshold of 0, the reset value,
+sees revision B behave as ECO 1.
 
-Both ECOs are in progress. Their RTL changes and ECO stage scripts exist, but neither revision is signed off
-yet, and neither has views. Until then the top can only be built against revision A.
+All three revisions are signed off in the release run r7 (records ``runs/eco1_step_clamp.rst`` and
+``runs/eco2_low_correlation_hold.rst``), and ``make handoff`` builds each one's views. At the ports they differ
+as follows, by ``scripts/model_compare.py`` on the ss timing models of run r7 against revision A's:
+
+==========  =====================================================================================================
+Revision    Difference at the ports
+==========  =====================================================================================================
+ECO 1       the abstract is identical to revision A's; the timing arcs differ by at most 5.1 ps (``clk`` to
+            ``out_data[63]``), the clock insertion by 0.2 ps
+B           the abstract is identical to revision A's. In the ss model (tt and ff in brackets) ``in_data[33]``'s
+            setup arc grows by 119 ps (71, 40) and its hold falls by 96 ps, because its input flop was upsized
+            to drive the threshold's new wire; ``scan_en``'s worst setup arc falls by 215 ps (101, 57); the
+            clock's earliest insertion rises by 24 ps and its latest by 3.5 ps; ``clk`` to ``out_data`` changes
+            by at most 14.4 ps (7.6, 3.8); every other arc by at most 20 ps
+==========  =====================================================================================================
+
+Each revision's SDCs name their own reference register (``result_tag[0]_reg`` in revision A,
+``u_refine.elevational_sum[10]_reg`` in ECO 1, ``u_tile_writer.quad[1].pre_address[0]_reg`` in revision B).
+The registers' mean arrival for ``clk`` is the same in ECO 1 as in revision A within 1 ps, and 8 ps later at ss
+in revision B (3.755 ns; 2.065 at tt, 1.349 at ff), since the 20 threshold flops joined the tree.
 
 Outline, pins, macros, grid, clock tree and scan order are frozen for the ECOs, so the abstract's pins and
 straps stay the same. Netlist, GDS, parasitics and model numbers change, the scan chains take any new

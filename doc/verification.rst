@@ -180,5 +180,21 @@ The clamp's limits are inclusive (512 passes, 513 becomes 512), and the clamp do
 Every configuration word writes the shadow threshold, as it writes the scale. With the first RTL patches (clamp
 decided at L + 7) every run passed on its own revision and from five random starts each, and the new cases
 failed on the revision before. With the L + 8 patches every run passes on its own revision in
-``tests/run_bench.sh``, and sign-off's bench passes on ECO 1. Sign-off's bench on revision B, and its mutants and
-gate simulation on both ECO revisions, have not been run yet.
+``tests/run_bench.sh``.
+
+In the release run r7 sign-off ran its bench (12 runs), coverage, mutants and gate simulation on each ECO
+revision, from the patched copies under ``build/eco1`` and ``build/eco2``:
+
+==========  ==========  ==============  ======================  ==========================================
+Revision    Bench       Coverage        Mutants                 Gate simulation (synthesized and final)
+==========  ==========  ==============  ======================  ==========================================
+ECO 1       12 pass     100% of lines   28 of 30, 19 of 20      slot 352, latency 354 cycles, fixed
+                        and branches
+B           12 pass     100% of lines   28 of 30, 19 of 20      slot 352, latency 354 cycles, fixed
+                        and branches
+==========  ==========  ==============  ======================  ==========================================
+
+The survivors are the three of revision A (the lane's ``accumulate`` without reset, ``vector_load`` stuck at 1,
+and a post macro's write select in shift), for the reasons above. ``make loop-length`` measures the refinement
+loop at 14 cycles in the RTL of each revision. The gate-level bench of ``tests/run_bench.sh`` was not run on the
+ECO netlists (its gate-level use gives wrong results, see the README); sign-off's gate simulation was.

@@ -29,6 +29,11 @@ c2     bffe4f7  global route, own tree    -0.756    -0.756    +0.060    0       
 r6     bffe4f7  make signoff from a       +0.315    0         +0.056    0         clean  67,941 cells synthesized,
        0d17426  clean checkout                                                           44.21% utilization
                 (SIGNOFF PASS)
+r7     01fd703  release run: revision A   +0.315    0         +0.056    0         clean  as run r6
+       5e9f5eb  signed off again, then
+                ECO 1 and revision B
+                (SIGNOFF PASS on all
+                three)
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 
 Run r2 took the RTL of eb3cccf with the first versions of the clock tree and routing scripts, which were not
@@ -38,6 +43,10 @@ Hold in run r4 is at ff; at tt it is +0.001 ns.
 
 Records: ``p2_trial_placement.rst``, ``p3_lane_pipeline.rst``, ``r2_first_route.rst``, ``r3_first_signoff.rst``,
 ``r4_make_signoff.rst``, ``r5_eco_rerun.rst``, ``c1_balanced_tree.rst``, ``c2_marked_clock_nets.rst``,
-``r6_closure.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
+``r6_closure.rst``, ``eco1_step_clamp.rst``, ``eco2_low_correlation_hold.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
 with global-route parasitics (their hold is at ff in the same session). Run r6 is ``make final`` from a clean
-clone of bffe4f7, then ``make signoff`` after a pull to 0d17426, which changed no input of a layout stage.
+clone of bffe4f7, then ``make signoff`` after a pull to 0d17426, which changed no input of a layout stage. Run
+r7 is the release run in the same clone: ``make signoff`` after a pull to 01fd703 signed off revision A again,
+then ``make -k -j2 signoff-eco1 signoff-eco2`` after a pull to 5e9f5eb built and signed off both ECOs (records
+``eco1_step_clamp.rst`` and ``eco2_low_correlation_hold.rst``; its row gives revision A's figures). ECO 1:
+setup +0.164 ns, hold +0.056 ns, 177 cells by sign-off's count. Revision B: setup +0.137 ns, hold +0.061 ns, 266 cells by sign-off's count.

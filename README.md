@@ -6,10 +6,13 @@ tile in eight SRAM macros (a 256x32 and a 512x32 per quadrant, double-buffered),
 complex lanes over three refinement passes that steer the axial shift through a scaled CORDIC, and gives the
 axial, lateral and elevational shifts with the correlation magnitude on a 64-bit result port.
 
-Revision A gives SIGNOFF PASS from a clean checkout (run r6), but the project's own clock report misses the
-specification's skew target, so the design is not signed off in full. The two functional ECOs after netlist
-freeze (revision A with the step clamp, and revision B with the low-correlation hold) are in progress and not
-signed off, and release 1.0 is not made.
+Release 1.0 is commit RELEASE_COMMIT. Its three revisions give SIGNOFF PASS in the release run r7: revision A,
+revision A with ECO 1 (the step clamp) and revision B (ECO 2, the low-correlation hold, on top of ECO 1). One
+target of the specification is missed after more than three attempts: the clock skew at ss (328.9 ps against
+250 ps in revisions A and ECO 1, 367.6 ps in revision B; listed in `signoff/pending`), so the project's own clock report fails on all three revisions and
+`make signoff` ends with an error. The release run continued run r6's clean checkout, whose revision A was built
+from an empty folder; a single `make signoff` from an empty folder at the release commit has not been run (see
+Status).
 
 ![routed design, run r6](runs/r6_route.png)
 
@@ -19,66 +22,83 @@ findings are in `doc/design_review.rst`, the test plan in `doc/verification.rst`
 
 ## Targets and results
 
-Figures come from run r6 of `runs/runs.rst` (record `runs/r6_closure.rst`): `make final` in a clean clone of
-commit bffe4f7 with an empty build folder, then `make signoff SIGNOFF_ARGS=--record` after a pull to commit
-0d17426, which changed no input of a layout stage. `runs/signoff.csv` holds its figures. The verdict is
-SIGNOFF PASS on `signoff/dse.toml` (29 passed, with the lock check applied). Of the project's own checks, the
-clock report fails on skew (listed in `signoff/pending`), and the scan shift, X check and floorplan check pass.
+Timing figures through the SRAMs rest on their typical-only views and are estimates, as sign-off notes. Figures
+come from the release run r7 of `runs/runs.rst`: run r6's clean clone, whose build folder holds
+revision A as `make final` built it from an empty folder at commit bffe4f7, signed off again by `make signoff
+SIGNOFF_ARGS=--record` after a pull to commit 01fd703; then `make -k -j2 signoff-eco1 signoff-eco2
+SIGNOFF_ARGS=--record` after a pull to commit 5e9f5eb, which built both ECOs from revision A's final database and
+signed them off. Later commits change no input of a layout stage. Revision A's figures equal run r6's. Records:
+`runs/r6_closure.rst`, `runs/eco1_step_clamp.rst`, `runs/eco2_low_correlation_hold.rst`; short sign-off
+excerpts (worst paths per mode and corner, IR) in `runs/revA_signoff.txt`, `runs/eco1_signoff.txt` and
+`runs/eco2_signoff.txt`; all figures in `runs/signoff.csv`.
 
-| Target | Specification | Measured | Where |
-|---|---|---|---|
-| slot | 352 cycles | 352 cycles on the RTL, the synthesized and the final netlist | bench and gate simulation |
-| throughput | 227,000 kernels/s | 227,272 kernels/s | from the slot |
-| kernel latency | at most 356 cycles, equal for all | 354 cycles, equal, on all three | bench and gate simulation |
-| refinement loop | at most 14 cycles | 14 cycles | `tests/loop_length.sh` |
-| clk | 12.5 ns at ss_100C_1v60 with OCV | +0.315 ns worst setup slack | sign-off, run r6 |
-| hold | not negative, both modes | +0.056 ns at ff, +0.124 ns at tt, +0.259 ns at ss, in both modes | sign-off, run r6 |
-| clock skew at ss | 250 ps | 328.9 ps: missed | `scripts/clock_report.tcl`, run r6 |
-| clock-pin slew at tt | 150 ps | 136.9 ps | sign-off clocks, run r6 |
-| slew limit | 0.75 ns (SDC) | worst 0.434 ns (an SRAM address pin) | sign-off electrical, run r6 |
-| static IR drop | 3% per rail | 0.624% VPWR, 0.627% VGND at 108.3 mW | sign-off, run r6 |
-| routing, antenna, DRC, LVS | clean | clean | sign-off, run r6 |
-| die area | 5,272,000 to 5,274,000 um2 | 2900.52 by 1817.92 um, 5,272,900 um2 | sign-off goals, run r6 |
-| starting utilization | 44% | 44.21% | run r6 |
-| scan | 8 chains | 8 chains of 359 to 360 flops, shift simulation passes on the final netlist | `tests/scan_shift.sh`, run r6 |
-| standard cells | about 38,000 placed (estimate) | 67,941 synthesized, 0.457 mm2 of cells after routing | run r6; by unit in the specification, section Size |
-| bench, coverage, mutants | pass | pass: 100% of lines and branches, mutants 28 of 30 and 19 of 20 | sign-off, run r6 |
-| final netlist against the synthesized one and the RTL | equal | equal | sign-off equiv and rtl, run r6 |
+| Target | Specification | Revision A | A with ECO 1 | Revision B |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed |
+| slot | 352 cycles | 352 | 352 | 352 |
+| throughput | 227,000 kernels/s | 227,272 kernels/s | 227,272 | 227,272 |
+| kernel latency | at most 356 cycles, equal for all | 354, equal (RTL, synthesized and final netlist) | 354 | 354 |
+| refinement loop | at most 14 cycles | 14 | 14 | 14 |
+| clk | 12.5 ns at ss_100C_1v60 with OCV | +0.315 ns setup slack | +0.164 ns | +0.137 ns |
+| hold | not negative, both modes | +0.056 ns at ff (+0.124 tt, +0.259 ss) | +0.056 ns | +0.061 ns |
+| clock skew at ss | 250 ps | 328.9 ps: missed | 328.9 ps: missed | 367.6 ps: missed |
+| clock-pin slew at tt | 150 ps | 136.9 ps | pass | pass |
+| slew limit | 0.75 ns (SDC) | worst 0.434 ns | worst 0.434 ns | worst 0.434 ns |
+| static IR drop | 3% per rail | 0.62% VPWR, 0.63% VGND at 108.3 mW | 0.62%, 0.63% at 108.3 mW | 0.63%, 0.63% at 108.5 mW |
+| routing, antenna, DRC, LVS | clean | clean | clean | clean |
+| die area | 5,272,000 to 5,274,000 um2 | 2900.52 by 1817.92 um, 5,272,900 um2 | same outline (frozen) | same |
+| starting utilization | 44% | 44.21% | n/a | n/a |
+| scan | 8 chains | 8 chains of 359 to 360 flops, shift passes | same chains, shift passes | 20 flops added, 8 chains of 362 to 363, order kept, shift passes |
+| ECO cells | at most 300 added, resized or moved | n/a | 177 (sign-off), 175 (own count) | 266 (sign-off), 271 (own count) |
+| frozen outline, pins, pin order, clock tree, met5 | unchanged | n/a | pass | pass (20 new sinks listed) |
+| standard cells | about 38,000 placed (estimate) | 67,941 synthesized, 0.457 mm2 after routing | 0.458 mm2 | 0.461 mm2 |
+| bench, coverage, mutants | pass | pass: 100%, mutants 28/30 and 19/20 | pass, same | pass, same |
+| final netlist against the synthesized one and the RTL | equal | equal | equal | equal |
 
 ## Status
 
-RTL freeze is declared on run r3 (RTL of commit f5a9b3f), and revision A's RTL has not changed since.
+RTL freeze is declared on run r3 (RTL of commit f5a9b3f), and revision A's RTL has not changed since. The ECOs
+change copies of it under `build/` through the patches in `eco/`.
 
-Closed: the specification, the reference model, the full RTL, the self-checking testbench with eleven runs (every
-run from random registers and SRAM words), constraints for both modes, and the whole flow from synthesis to the
-GDS with the own clock tree and a two-round timing ECO stage on the routed database. Revision A's sign-off passes
-from a clean checkout (run r6). `make handoff` builds revision A's views (GDS, LEF abstract, Liberty at ss, tt and
-ff, netlist, SPEF per corner, an SDC per mode). The per-unit cell table is in the specification.
+Closed:
+
+- The specification, the reference model (it takes the revision as an option), the full RTL, the self-checking
+  testbench (eleven runs for revision A and twelve for each ECO revision, every run from random registers and
+  SRAM words), constraints for both modes, and the whole flow from synthesis to the GDS with the own clock tree
+  and a two-round timing ECO stage on the routed database.
+- Revision A: SIGNOFF PASS from a clean checkout (run r6, again in run r7).
+- ECO 1 (step clamp) and ECO 2 (low-correlation hold, revision B) on the routed database, each a scripted stage
+  driven by make (`flow/eco_step_clamp.tcl`, `flow/eco_threshold_hold.tcl`, rules in `eco/eco.mk`): the change
+  is synthesized on its own (`eco/eco*/patch.v`) and inserted at proved taps of the routed netlist, with every old
+  cell locked, then two timing rounds on fresh extractions. Each gives SIGNOFF PASS on its configuration
+  (`signoff/dse_eco1.toml`, `signoff/dse_eco2.toml`), with the frozen outline, pins, pin order, clock tree and
+  met5, and fewer than 300 cells added, resized or moved.
+- `make signoff` signs off all three revisions side by side and measures the refinement loop in each one's
+  RTL; `make handoff` builds each revision's views (GDS, LEF abstract, Liberty at ss, tt and ff each in its own
+  session, netlist, SPEF per corner, a standalone SDC per mode). Integration notes in `doc/integration.rst`.
 
 Open:
 
-- Clock skew at ss misses the specification's 250 ps: 328.9 ps in run r6, the best so far, after the tool's tree
-  (run r2, 765 ps), the own tree on estimated wires (run r3, 762 ps), the own tree with a post-route skew step
-  (runs r4 to r6: 646, 364 and 329 ps) and a tree balanced where it is built (run c1, 385 ps at global route, not
-  adopted). Run c2 found the cause of the drift between the tree and the routed layout: the tree's nets were timed
-  as signal wires. Marked as clock nets, the same tree read 290 ps at global route, but one input port path failed
-  setup by 0.76 ns there, unanalysed. That is the next change. Listed in `signoff/pending`.
-- ECO 1 (step clamp) and ECO 2 (low-correlation hold) are not signed off. The RTL and bench patches are in
-  `eco/`, the model takes the revision as an option, and every bench run passes on its own revision (12 runs
-  each, with the new `clamp` and `hold` runs). The ECO stages (`flow/eco_step_clamp.tcl`,
-  `flow/eco_threshold_hold.tcl`) place each change as a small module of its own (`eco/eco*/patch.v`) at taps of
-  the routed database; make rules are in `eco/eco.mk` and configurations in `signoff/dse_eco1.toml` and
-  `signoff/dse_eco2.toml`. Trials on run r5's layout, not on run r6's: ECO 1 added 152 cells (limit 300),
-  proved equal to its RTL (sign-off equiv) and routed clean, but failed electrical (one tap at 1.10 ns) and, with
-  the tap's driver freed for repair, setup by 0.032 ns at the warp's address registers. ECO 2 added 164 cells
-  and was equal and placed, and its routing had not ended. `make signoff` does not yet run the ECOs, their
-  hand-off views are not built, and release 1.0 is not made.
-- Surviving mutants (within the bars): the CORDIC's clock-gate enable stuck on, a lane strobe register without
-  reset, and a post macro's write select that differs in shift. No pin-level test can see them, and the reasons
-  are in `doc/verification.rst`.
+- Clock skew at ss misses the specification's 250 ps: 328.9 ps in runs r6 and r7 for revision A and ECO 1, and
+  367.6 ps for revision B, whose 20 new flops hang on one leaf (record `runs/eco2_low_correlation_hold.rst`), after the tool's tree (run r2, 765 ps), the own tree on estimated wires (run r3, 762 ps), the own
+  tree with a post-route skew step (runs r4 to r6: 646, 364 and 329 ps) and a tree balanced where it is built
+  (run c1, 385 ps at global route, not adopted). Run c2 found the cause of the drift between the tree and the
+  routed layout: the tree's nets were timed as signal wires. Marked as clock nets, the same tree read 290 ps at
+  global route, but one input port path failed setup by 0.76 ns there, unanalysed. Listed in `signoff/pending`;
+  the project's clock report fails on it, so `make signoff` ends with an error although sign-off passes.
+- The release run r7 was not one `make signoff` from an empty folder: revision A's layout came from run r6's
+  `make final` at commit bffe4f7 in the same clone, whose stage inputs are unchanged since (content stamps), and
+  the ECO stages were built by `make signoff-eco1 signoff-eco2` after revision A's second sign-off. A run from an
+  empty folder at the release commit takes about 6 hours (revision A's flow about 3 h 10 min, the ECOs about 1 h
+  each, sign-off about 1 h) and has not been made.
+- Surviving mutants (within the bars), in all three revisions: the CORDIC's clock-gate enable stuck on, a lane
+  strobe register without reset, and a post macro's write select that differs in shift. No pin-level test can
+  see them, and the reasons are in `doc/verification.rst`.
 - `tests/run_bench.sh` on a gate netlist gives wrong results (sign-off's own gate simulation passes). The script's
   gate-level use is not relied on.
 - The cell count is well above the requirements' estimate (see the specification, section Size).
+- The timing models leave out the SRAMs' corner behaviour (typical views only, marked as estimates), and the
+  macro power is counted twice by sign-off's power figure (see `doc/integration.rst`).
 
 ## Tools
 
@@ -94,10 +114,12 @@ and `signoff run --early` on the placed database. It takes about 30 minutes (29 
 loaded machine).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route_global`, `make route`,
-`make final` (database, netlist, DEF and GDS), `make signoff` (everything, then the full sign-off and the
-project's own checks on the final layout, about 4 h at 8 threads in run r6; `SIGNOFF_ARGS=--record` writes
-`runs/signoff.csv`), `make handoff` (revision A's views in `build/dse/handoff`, about 7 minutes after `make
-final`), `make eco1` and `make eco2` (the ECO stages, in progress), and `tests/run_bench.sh` for the testbench
-alone.
+`make final` (revision A's database, netlist, DEF and GDS), `make eco1` and `make eco2` (the ECO stages, about
+45 minutes each), `make signoff` (everything, then the full sign-off and the project's own checks on each
+revision's final layout; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), `make signoff-dse`,
+`make signoff-eco1` and `make signoff-eco2` (one revision each, about 55 minutes), `make loop-length`,
+`make handoff` (every revision's views in `build/*/handoff`, 6 to 8 minutes each after the layouts), and
+`tests/run_bench.sh` for the testbench alone. `scripts/eco_slack.tcl`, `scripts/model_compare.py` and
+`scripts/signoff_excerpt.sh` give the figures of the ECO records and the excerpts in `runs/`.
 `build/` may be a link to a cache folder. The case files in `tests/cases/` are written by
 `tests/make_cases.py`.
