@@ -23,7 +23,7 @@ threshold flip-flops:
   register nearest to the magnitude register. Both scale registers hang on the same leaf, so all 20 flops do.
 * A new cell that drives only a register's data pin is placed at that register (37 cells), the others at the
   mean of their connections, with every old cell locked.
-* The 20 flops join the existing scan chains, each after the nearest flop of the shortest chain, without
+* The 20 flops join the existing scan chains, each next to the nearest flop of the shortest chain, without
   reordering the flops already there.
 
 The input register's threshold field lies 770 um north of the configuration registers, and the magnitude
@@ -37,7 +37,7 @@ Stage
 Round      What it did
 =========  ==============================================================================================
 1          patch (94 gates) and 20 flops inserted and placed as above; slew repair on placement estimates
-           (82 violations: 80 cells resized, 89 buffers on 71 nets, nearly all on the wires across the
+           (82 violations: 80 cells resized, 89 buffers on 71 nets, most of them on the wires across the
            block), setup repair by sizing only (15 resized); routed, antennas repaired (14 nets, then 2,
            then none)
 2          extraction: worst setup +0.136 ns, hold +0.061 ns; 8 slew violations repaired (5 resized, 2
