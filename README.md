@@ -6,7 +6,7 @@ tile in eight SRAM macros (a 256x32 and a 512x32 per quadrant, double-buffered),
 complex lanes over three refinement passes that steer the axial shift through a scaled CORDIC, and gives the
 axial, lateral and elevational shifts with the correlation magnitude on a 64-bit result port.
 
-Release 1.0 is commit b8eb9b8 (the later commits change only this README). Its three revisions give SIGNOFF PASS in the release run r7: revision A,
+Release 1.0 is commit b8eb9b8 (later commits change only the README and the records). Its three revisions give SIGNOFF PASS in the release run r7: revision A,
 revision A with ECO 1 (the step clamp) and revision B (ECO 2, the low-correlation hold, on top of ECO 1). One
 target of the specification is missed after more than three attempts: the clock skew at ss (328.9 ps against
 250 ps in revisions A and ECO 1, 367.6 ps in revision B; listed in `signoff/pending`), so the project's own clock report fails on all three revisions and
