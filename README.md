@@ -91,6 +91,10 @@ Open:
   the ECO stages were built by `make signoff-eco1 signoff-eco2` after revision A's second sign-off. A run from an
   empty folder at the release commit takes about 6 hours (revision A's flow about 3 h 10 min, the ECOs about 1 h
   each, sign-off about 1 h) and has not been made.
+- ECO 2's first round buffers the threshold's wires across the block on placement estimates (92 buffers); the
+  later rounds on extracted wires found nothing to repair, so some of those buffers may be more than the routed
+  wires need. Its 20 new flops all hang on one clock leaf, which raised revision B's skew by 38.7 ps. Both are in
+  `runs/eco2_low_correlation_hold.rst`; neither was reworked, since the cell goal and sign-off pass.
 - Surviving mutants (within the bars), in all three revisions: the CORDIC's clock-gate enable stuck on, a lane
   strobe register without reset, and a post macro's write select that differs in shift. No pin-level test can
   see them, and the reasons are in `doc/verification.rst`.
