@@ -9,7 +9,8 @@ signal pins on three edges, supply pins on met5 straps and one functional clock.
 Unless a figure says otherwise, it comes from run r6, the full flow of revision A built from a clean checkout of
 commit bffe4f7 and signed off after a pull to commit 0d17426, which changed no input of a layout stage. Run r6
 gives SIGNOFF PASS. The project's own clock report still misses the specification's skew target of 250 ps at ss,
-with 328.9 ps.
+with 328.9 ps. The two ECO revisions' figures come from the release run r7 (section Revisions), which signed off
+all three revisions.
 
 Views
 -----
