@@ -88,6 +88,21 @@ on a state that no reset had cleared yet.
 Sign-off's gate-level runs append their own start options after a run's plusargs, so on the netlists they
 keep their three random starts and the start with all ones.
 
+Gate-level runs of the script
+-----------------------------
+
+``DESIGN=<netlist> tests/run_bench.sh`` runs the same cases on a netlist with the kit's cell models. Verilator
+turns the clocked rows of the kit's flip-flop primitives into blocking assignments, so a flop took the new
+value of the flop before it on the same edge and the input pipeline collapsed by a cycle (``bypass`` on the
+synthesized netlist wrote its first SRAM word two cycles early). The warning that says so (``BLKSEQ``) is one
+that the script's ``-Wno-style`` hides. The script now writes its own stand-ins for the kit's primitives into
+the build folder, with nonblocking flops, and builds with the kit's ``NO_PRIMITIVES`` switch. Sign-off's gate
+simulation builds its cell models differently and was never affected.
+
+With the stand-ins, the RTL runs give the same logs as before, and on revision A's final netlist of run r6
+all 11 runs pass with slot 352 and latency 354 cycles. The same netlist with one ``xor2`` of a correlation
+lane changed to an ``or2`` fails all 11 runs on wrong results.
+
 Reset tests
 -----------
 
@@ -196,5 +211,5 @@ B           12 pass     100% of lines   28 of 30, 19 of 20      slot 352, latenc
 
 The survivors are the three of revision A (the lane's ``accumulate`` without reset, ``vector_load`` stuck at 1,
 and a post macro's write select in shift), for the reasons above. ``make loop-length`` measures the refinement
-loop at 14 cycles in the RTL of each revision. The gate-level bench of ``tests/run_bench.sh`` was not run on the
-ECO netlists (its gate-level use gives wrong results, see the README); sign-off's gate simulation was.
+loop at 14 cycles in the RTL of each revision. Sign-off's gate simulation ran on the ECO netlists, and the
+gate-level runs of ``tests/run_bench.sh`` (see above) had not yet been made on them in run r7.

@@ -27,10 +27,56 @@ fi
 
 # Build
 mkdir -p "$build"
+
+# Verilator makes the clocked rows of the kit's flip-flop primitives blocking assignments, so in a netlist a
+# flop would take the new value of the flop before it. These stand-ins for the kit's primitives update flops
+# nonblocking. They are modules, so UNIT_DELAY must stay empty.
+cat > "$build/primitives.v" <<'EOF'
+module sky130_fd_sc_hd__udp_dff$P (output reg Q, input D, CLK);
+  always @(posedge CLK) Q <= D;
+endmodule
+
+module sky130_fd_sc_hd__udp_dff$PR (output reg Q, input D, CLK, RESET);
+  always @(posedge CLK or posedge RESET) Q <= RESET ? 1'b0 : D;
+endmodule
+
+module sky130_fd_sc_hd__udp_dff$PS (output reg Q, input D, CLK, SET);
+  always @(posedge CLK or posedge SET) Q <= SET ? 1'b1 : D;
+endmodule
+
+module sky130_fd_sc_hd__udp_dff$NSR (output reg Q, input SET, RESET, CLK_N, D);
+  always @(posedge CLK_N or posedge SET or posedge RESET) Q <= SET ? 1'b1 : RESET ? 1'b0 : D;
+endmodule
+
+module sky130_fd_sc_hd__udp_dlatch$P (output reg Q, input D, GATE);
+  always @* if (GATE) Q = D;
+endmodule
+
+module sky130_fd_sc_hd__udp_dlatch$lP (output reg Q, input D, GATE);
+  always @* if (GATE) Q = D;
+endmodule
+
+module sky130_fd_sc_hd__udp_dlatch$PR (output reg Q, input D, GATE, RESET);
+  always @* if (RESET) Q = 1'b0; else if (GATE) Q = D;
+endmodule
+
+module sky130_fd_sc_hd__udp_mux_2to1 (output X, input A0, A1, S);
+  assign X = S ? A1 : A0;
+endmodule
+
+module sky130_fd_sc_hd__udp_mux_2to1_N (output Y, input A0, A1, S);
+  assign Y = !(S ? A1 : A0);
+endmodule
+
+module sky130_fd_sc_hd__udp_mux_4to2 (output X, input A0, A1, A2, A3, S0, S1);
+  assign X = S1 ? (S0 ? A3 : A2) : (S0 ? A1 : A0);
+endmodule
+EOF
+
 start=$(date +%s)
 if ! verilator --binary --timing -j 4 --x-initial unique -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-      -DFUNCTIONAL -DUNIT_DELAY=#0 --top-module dse_tb -Mdir "$build/obj" -o dse_tb \
-      -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
+      -DFUNCTIONAL -DNO_PRIMITIVES -DUNIT_DELAY= --top-module dse_tb -Mdir "$build/obj" -o dse_tb \
+      -v "$build/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
       tb/models/*.v $design tb/dse_tb.sv > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "build failed, see $build/build.log"

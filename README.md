@@ -66,6 +66,9 @@ Closed:
   testbench (eleven runs for revision A and twelve for each ECO revision, every run from random registers and
   SRAM words), constraints for both modes, and the whole flow from synthesis to the GDS with the own clock tree
   and a two-round timing ECO stage on the routed database.
+- `tests/run_bench.sh` runs the cases on a gate netlist too, with its own stand-ins for the kit's flip-flop
+  primitives, which Verilator would otherwise make blocking (`doc/verification.rst`, section Gate-level runs of
+  the script). All 11 runs pass on revision A's final netlist of run r6, and fail with one gate changed.
 - Revision A: SIGNOFF PASS from a clean checkout (run r6, again in run r7).
 - ECO 1 (step clamp) and ECO 2 (low-correlation hold, revision B) on the routed database, each a scripted stage
   driven by make (`flow/eco_step_clamp.tcl`, `flow/eco_threshold_hold.tcl`, rules in `eco/eco.mk`): the change
@@ -98,8 +101,6 @@ Open:
 - Surviving mutants (within the bars), in all three revisions: the CORDIC's clock-gate enable stuck on, a lane
   strobe register without reset, and a post macro's write select that differs in shift. No pin-level test can
   see them, and the reasons are in `doc/verification.rst`.
-- `tests/run_bench.sh` on a gate netlist gives wrong results (sign-off's own gate simulation passes). The script's
-  gate-level use is not relied on.
 - The cell count is well above the requirements' estimate (see the specification, section Size).
 - The timing models leave out the SRAMs' corner behaviour (typical views only, marked as estimates), and the
   macro power is counted twice by sign-off's power figure (see `doc/integration.rst`).
