@@ -122,12 +122,31 @@ Check                              Result on revision B's final layout and netli
 ``tests/loop_length.sh``           pass on revision B's RTL: 14 cycles (``make loop-length``)
 =================================  =====================================================================
 
-The skew at ss in the clock report grows by 38.7 ps over ECO 1's (latest sink 4029.4 against 3990.4 ps). All 20
-new flops hang on one leaf, ``clock_tap14339`` (now 30 pins), which was balanced without them. On sign-off's
-extraction at ss those flops arrive about 20 ps before the latest sink (the warp's ``fraction`` registers, 3.6 ps
-later than in ECO 1), so which sinks moved the report's maximum was not traced. Spreading the new flops over
-several leaves of the configuration gate, or sizing that leaf's buffer, should take back most of the growth;
-neither was tried. The skew target was missed before the ECO (see ``signoff/pending``).
+The skew at ss in the clock report grows by 38.7 ps over ECO 1's. The report reads the flow's nominal
+extraction at every corner, and there the 20 new flops are the latest sinks of the block (4029.4 ps). Their leaf,
+``clock_tap14339`` (a clkbuf_16, now 30 pins), was balanced for its 10 scale registers, which now arrive 110 to
+114 ps later than in ECO 1. On sign-off's ss extraction the new flops arrive about 20 ps before the latest sink
+(the warp's ``fraction`` registers), so the growth is smaller there.
+
+Two rules that spread the new flops over the configuration gate's nine leaves were tried on run r7's ECO 1
+database, through round 1 only, and judged by the clock report on the round's ss extraction, where run r7's own
+round 1 reads 332.2 ps:
+
+=====  ==================================================  ==================================================
+Trial  Rule                                                Result
+=====  ==================================================  ==================================================
+s1     each flop to the leaf whose latest sink is          16 flops on a clkbuf_4 leaf that drove one scale
+       earliest in the placement estimate, among leaves    register. Once routed it was 290 ps later, twice
+       with a scale register within 150 um of the          the estimate, and its sinks became the latest:
+       nearest one                                         355.5 ps
+s2     as s1, among leaves with a clkbuf_16 at the root    all 20 on ``clock_tap14339`` again, as in run r7,
+                                                           so the trial was stopped
+=====  ==================================================  ==================================================
+
+Neither was adopted. The placement estimate does not rank the leaves as the routed layout does, so a rule based
+on it cannot balance them. The leaf's buffer is already the largest clock buffer of the library. What remains
+is a leaf buffer of its own for the new flops, or a choice based on extracted arrivals, and neither was tried.
+The skew target was missed before the ECO (see ``signoff/pending``).
 
 .. image:: eco2_cells.png
 
