@@ -6,11 +6,9 @@ tile reader's stream on its west edge and gives one result per kernel to the str
 the interface description (Interface of the DSE engine) defines. The top sees an outline of 2900.52 by 1817.92 um,
 signal pins on three edges, supply pins on met5 straps and one functional clock.
 
-Unless a figure says otherwise, it comes from run r6, the full flow of revision A built from a clean checkout of
-commit bffe4f7 and signed off after a pull to commit 0d17426, which changed no input of a layout stage. Run r6
-gives SIGNOFF PASS. The project's own clock report still misses the specification's skew target of 250 ps at ss,
-with 328.9 ps. The two ECO revisions' figures come from the release run r7 (section Revisions), which signed off
-all three revisions.
+Unless a figure says otherwise, it comes from the release run r8, which built all three revisions from a clean
+checkout of commit 4e167c1 and gives SIGNOFF PASS on each. The project's own clock report still misses the
+specification's skew target of 250 ps at ss, with 282.0 ps in revision A.
 
 Views
 -----
@@ -73,30 +71,30 @@ Clocks
 ``clk`` (12.5 ns) and ``test_clk`` (50 ns, scan shift only, unrelated to ``clk``) both enter at the south edge.
 The block's clock multiplexer passes one of them into a single tree, which reaches 2,895 sinks: every flip-flop
 and each SRAM clock pin. The table gives the insertion delay from the pin to the sinks, as
-``scripts/clock_report.tcl`` reports it on run r6's final database with the flow's nominal SPEF at every corner.
-The arrivals are late ones, with the SDC's 5% derate.
+``scripts/clock_report.tcl`` reports it on run r8's final database of revision A with the flow's nominal SPEF at
+every corner. The arrivals are late ones, with the SDC's 5% derate.
 
 ========  ======  =========  ==========  =========  =========
 Clock     Corner  Min (ps)   Mean (ps)   Max (ps)   Skew (ps)
 ========  ======  =========  ==========  =========  =========
-clk       ss      3661.5     3822.7      3990.4     328.9
-clk       tt      2056.6     2171.8      2318.9     262.3
-clk       ff      1390.5     1486.7      1602.9     212.3
-test_clk  ss      3830.1     3991.3      4159.0     328.9
-test_clk  tt      2144.9     2260.1      2407.3     262.3
-test_clk  ff      1448.8     1545.0      1661.1     212.3
+clk       ss      3644.7     3787.4      3926.8     282.0
+clk       tt      2048.0     2155.6      2270.7     222.8
+clk       ff      1385.2     1476.9      1580.0     194.8
+test_clk  ss      3813.3     3956.0      4095.4     282.0
+test_clk  tt      2136.4     2244.0      2359.1     222.8
+test_clk  ff      1443.4     1535.1      1638.2     194.8
 ========  ======  =========  ==========  =========  =========
 
-The specification's skew target of 250 ps at ss is not met in run r6. Sign-off's clock check still passes,
-because it only holds the registers on port paths within 500 ps of the mean arrival (171 ps at ss).
+The specification's skew target of 250 ps at ss is not met. Sign-off's clock check still passes, because it
+only holds the registers on port paths within 500 ps of the mean arrival (150 ps at ss in run r8).
 
 The port budgets count from the registers' mean clock arrival, not from the ``clk`` pin. In the functional mode
 ``in_*``, ``scan_en`` and ``scan_in`` have 5.6 ns of input delay and ``out_*`` and ``scan_out`` 5.0 ns of output
 delay, with 0 ns for hold. In the shift mode every data and scan port has 20 ns against ``test_clk``. In the SDCs
 each delay has a ``-reference_pin`` on the clock pin of the register nearest the mean arrival at all three corners
-(``result_tag[0]_reg/CLK`` in both modes). With the calibrated parasitics, and midway between early and late
-arrival, that mean lies at 3.747 ns at ss, 2.060 ns at tt and 1.347 ns at ff for ``clk``, and at 3.908, 2.145 and
-1.402 ns for ``test_clk``. Sign-off reads one corner a session and may pick another register at each. The port
+(``result_lateral[3]_reg/CLK`` in both modes in revision A). With the calibrated parasitics, and midway between
+early and late arrival, that mean lies at 3.714 ns at ss, 2.045 ns at tt and 1.336 ns at ff for ``clk``, and at
+3.875, 2.129 and 1.391 ns for ``test_clk``. Sign-off reads one corner a session and may pick another register at each. The port
 paths' slack under the hand-off SDC against the committed constraints was compared on run r5 only, where it moved
 by 5.4 ps at ss and 3 ps at ff.
 
@@ -132,7 +130,7 @@ drive it from any domain.
 In functional use ``scan_mode`` and ``scan_en`` must be low, and ``scan_out`` then reads 0. The functional SDC
 holds ``scan_mode`` at 0 but times ``scan_en`` and ``scan_in`` as ordinary inputs of ``clk``. For scan, the tester
 sets ``scan_mode`` high. With ``scan_en`` also high, ``test_clk`` clocks every flip-flop and the eight chains (359
-to 360 flops each in run r6) shift from ``scan_in[i]`` to ``scan_out[i]``. Capture runs on ``clk`` with
+to 360 flops each in run r8) shift from ``scan_in[i]`` to ``scan_out[i]``. Capture runs on ``clk`` with
 ``scan_en`` low. The tester stops both clocks while it changes ``scan_en``. With ``scan_mode`` high the
 synchroniser is bypassed, so ``rst_n`` acts directly and must rise at least a quarter period before a rising edge
 of ``clk``. The SRAMs are outside the chains, and their chip selects are held inactive while ``scan_en`` is high.
@@ -152,8 +150,8 @@ The top feeds the straps at their west and east ends, where its ring reaches the
 places the feed points 1 um inside both ends of every full strap, 36 points on each net. The abstract obstructs
 met5 over the die, so the top's grid has no other way in.
 
-The drop limit is 3% of 1.8 V (54 mV) on each rail. Sign-off of run r6 gives 0.624% on ``VPWR`` and 0.627%
-(11.3 mV) on ``VGND`` at 108.3 mW, the typical corner at the workload's activity, which is about 60 mA a rail. The
+The drop limit is 3% of 1.8 V (54 mV) on each rail. Sign-off of run r8 gives 0.62% on ``VPWR`` and 0.63%
+(11.3 mV) on ``VGND`` at 108.1 mW, the typical corner at the workload's activity, which is about 60 mA a rail. The
 block's drop adds to the top's drop up to the strap ends.
 
 The SRAMs count twice in that power. Sign-off's ``macro_mw`` setting adds the specification's assumption, 5 mW to
@@ -202,26 +200,28 @@ tracker keeps its seed. The interface description (section Revisions) gives the 
 specification (section Revision changes) the arithmetic. A top that writes a threshold of 0, the reset value,
 sees revision B behave as ECO 1.
 
-All three revisions are signed off in the release run r7 (records ``runs/eco1_step_clamp.rst`` and
-``runs/eco2_low_correlation_hold.rst``), and ``make handoff`` builds each one's views. At the ports they differ
-as follows, by ``scripts/model_compare.py`` on the ss timing models of run r7 against revision A's:
+All three revisions are signed off in the release run r8 (record ``runs/r8_release.rst``; the changes are
+described in ``runs/eco1_step_clamp.rst`` and ``runs/eco2_low_correlation_hold.rst``), and ``make handoff``
+builds each one's views. At the ports they differ as follows, by ``scripts/model_compare.py`` on the timing
+models of run r8 against revision A's:
 
 ==========  =====================================================================================================
 Revision    Difference at the ports
 ==========  =====================================================================================================
-ECO 1       the abstract is identical to revision A's; the timing arcs differ by at most 5.1 ps (``clk`` to
-            ``out_data[63]``), the clock insertion by 0.2 ps
-B           the abstract is identical to revision A's. In the ss model (tt and ff in brackets) ``in_data[33]``'s
-            setup arc grows by 119 ps (71, 40) and its hold falls by 96 ps, because its input flop was upsized
-            to drive the threshold's new wire; ``scan_en``'s worst setup arc falls by 215 ps (101, 57); the
-            clock's earliest insertion rises by 24 ps and its latest by 3.5 ps; ``clk`` to ``out_data`` changes
-            by at most 14.4 ps (7.6, 3.8); every other arc by at most 20 ps
+ECO 1       the abstract is identical to revision A's. The timing arcs differ by at most 10.8 ps at ss (``clk`` to
+            ``out_data[49]``; 5.7 ps at tt, 2.5 ps at ff), the clock insertion by 0.6 ps
+B           the abstract is identical to revision A's. In the ss model (tt and ff in brackets) the threshold
+            field's pins change most, since their input flops now also drive the new threshold logic:
+            ``in_data[41]``'s setup arc grows by 128 ps (85, 46) and ``in_data[35]``'s hold arc by 129 ps
+            (84, 43). ``scan_en``'s worst setup arc falls by 198 ps (108, 57). The clock's latest insertion
+            rises by 48.8 ps (2.3, 0) and its earliest by 40.4 ps (15.0, 9.9). ``clk`` to ``out_data`` changes
+            by at most 28.4 ps (16.6, 7.7), and every other arc by at most 23 ps
 ==========  =====================================================================================================
 
-Each revision's SDCs name their own reference register (``result_tag[0]_reg`` in revision A,
-``u_refine.elevational_sum[10]_reg`` in ECO 1, ``u_tile_writer.quad[1].pre_address[0]_reg`` in revision B).
-The registers' mean arrival for ``clk`` is the same in ECO 1 as in revision A within 1 ps, and 8 ps later at ss
-in revision B (3.755 ns; 2.065 at tt, 1.349 at ff), since the 20 threshold flops joined the tree.
+Each revision's SDCs name their own reference register (``result_lateral[3]_reg`` in revision A,
+``result_magnitude[2]_reg`` in ECO 1, ``u_tile_writer.quad[2].post_data[19]_reg`` in revision B).
+The registers' mean arrival for ``clk`` is the same in ECO 1 as in revision A within 1 ps, and 12 ps later at
+ss in revision B (3.726 ns; 2.051 at tt, 1.340 at ff), since the 20 threshold flops joined the tree.
 
 Outline, pins, macros, grid, clock tree and scan order are frozen for the ECOs, so the abstract's pins and
 straps stay the same. Netlist, GDS, parasitics and model numbers change, the scan chains take any new
