@@ -6,15 +6,17 @@ tile in eight SRAM macros (a 256x32 and a 512x32 per quadrant, double-buffered),
 complex lanes over three refinement passes that steer the axial shift through a scaled CORDIC, and gives the
 axial, lateral and elevational shifts with the correlation magnitude on a 64-bit result port.
 
-Release 1.0 is commit b8eb9b8 (later commits change only the README and the records). Its three revisions give SIGNOFF PASS in the release run r7: revision A,
-revision A with ECO 1 (the step clamp) and revision B (ECO 2, the low-correlation hold, on top of ECO 1). One
-target of the specification is missed after more than three attempts: the clock skew at ss (328.9 ps against
-250 ps in revisions A and ECO 1, 367.6 ps in revision B; listed in `signoff/pending`), so the project's own clock report fails on all three revisions and
-`make signoff` ends with an error. The release run continued run r6's clean checkout, whose revision A was built
-from an empty folder; a single `make signoff` from an empty folder at the release commit has not been run (see
-Status).
+Release 1.0 is commit 4e167c1. The release run r8 built it from an empty folder with `make signoff
+SIGNOFF_ARGS=--record` and `make handoff`, and its three revisions give SIGNOFF PASS: revision A, revision A
+with ECO 1 (the step clamp) and revision B (ECO 2, the low-correlation hold, on top of ECO 1). The run was
+stopped once at revision A's post-route ECO stage and started again in the same folder (record
+`runs/r8_release.rst`). One target of the specification is missed after more than three attempts: the clock
+skew at ss (282.0 ps against 250 ps in revision A, 281.5 ps with ECO 1, 387.4 ps in revision B; listed in
+`signoff/pending`), so the project's own clock report fails on all three revisions and `make signoff` ends
+with an error. Later commits change only `tests/run_bench.sh`, which `make signoff` does not use, the
+reason text in `signoff/pending`, and the documents.
 
-![routed design, run r6](runs/r6_route.png)
+![routed design, revision A of run r8](runs/r8_route.png)
 
 The specification is `doc/plan.rst` with the port-level description in `doc/interface.rst`. The design review's
 findings are in `doc/design_review.rst`, the test plan in `doc/verification.rst` and the integration notes in
@@ -23,14 +25,10 @@ findings are in `doc/design_review.rst`, the test plan in `doc/verification.rst`
 ## Targets and results
 
 Timing figures through the SRAMs rest on their typical-only views and are estimates, as sign-off notes. Figures
-come from the release run r7 of `runs/runs.rst`: run r6's clean clone, whose build folder holds
-revision A as `make final` built it from an empty folder at commit bffe4f7, signed off again by `make signoff
-SIGNOFF_ARGS=--record` after a pull to commit 01fd703; then `make -k -j2 signoff-eco1 signoff-eco2
-SIGNOFF_ARGS=--record` after a pull to commit 5e9f5eb, which built both ECOs from revision A's final database and
-signed them off. Later commits change no input of a layout stage. Revision A's figures equal run r6's. Records:
-`runs/r6_closure.rst`, `runs/eco1_step_clamp.rst`, `runs/eco2_low_correlation_hold.rst`; short sign-off
-excerpts (worst paths per mode and corner, IR) in `runs/revA_signoff.txt`, `runs/eco1_signoff.txt` and
-`runs/eco2_signoff.txt`; all figures in `runs/signoff.csv`.
+come from the release run r8 of `runs/runs.rst` (record `runs/r8_release.rst`), at commit 4e167c1. Short
+sign-off excerpts (worst paths per mode and corner, IR) are in `runs/revA_signoff.txt`, `runs/eco1_signoff.txt`
+and `runs/eco2_signoff.txt`, and all recorded figures in `runs/signoff.csv`. The ECO records
+`runs/eco1_step_clamp.rst` and `runs/eco2_low_correlation_hold.rst` describe the changes as run r7 built them.
 
 | Target | Specification | Revision A | A with ECO 1 | Revision B |
 |---|---|---|---|---|
@@ -39,19 +37,19 @@ excerpts (worst paths per mode and corner, IR) in `runs/revA_signoff.txt`, `runs
 | throughput | 227,000 kernels/s | 227,272 kernels/s | 227,272 | 227,272 |
 | kernel latency | at most 356 cycles, equal for all | 354, equal (RTL, synthesized and final netlist) | 354 | 354 |
 | refinement loop | at most 14 cycles | 14 | 14 | 14 |
-| clk | 12.5 ns at ss_100C_1v60 with OCV | +0.315 ns setup slack | +0.164 ns | +0.137 ns |
-| hold | not negative, both modes | +0.056 ns at ff (+0.124 tt, +0.259 ss) | +0.056 ns | +0.061 ns |
-| clock skew at ss | 250 ps | 328.9 ps: missed | 328.9 ps: missed | 367.6 ps: missed |
-| clock-pin slew at tt | 150 ps | 136.9 ps | pass | pass |
-| slew limit | 0.75 ns (SDC) | worst 0.434 ns | worst 0.434 ns | worst 0.434 ns |
-| static IR drop | 3% per rail | 0.62% VPWR, 0.63% VGND at 108.3 mW | 0.62%, 0.63% at 108.3 mW | 0.63%, 0.63% at 108.5 mW |
+| clk | 12.5 ns at ss_100C_1v60 with OCV | +0.310 ns setup slack | +0.031 ns | +0.104 ns |
+| hold | not negative, both modes | +0.051 ns at ff (+0.119 tt, +0.205 ss) | +0.051 ns | +0.059 ns |
+| clock skew at ss | 250 ps | 282.0 ps: missed | 281.5 ps: missed | 387.4 ps: missed |
+| clock-pin slew at tt | 150 ps | 137.9 ps | 137.9 ps | 144.7 ps |
+| slew limit | 0.75 ns (SDC) | worst 0.440 ns | worst 0.440 ns | worst 0.440 ns |
+| static IR drop | 3% per rail | 0.62% VPWR, 0.63% VGND at 108.1 mW | 0.62%, 0.63% at 108.1 mW | 0.62%, 0.63% at 108.3 mW |
 | routing, antenna, DRC, LVS | clean | clean | clean | clean |
 | die area | 5,272,000 to 5,274,000 um2 | 2900.52 by 1817.92 um, 5,272,900 um2 | same outline (frozen) | same |
 | starting utilization | 44% | 44.21% | n/a | n/a |
 | scan | 8 chains | 8 chains of 359 to 360 flops, shift passes | same chains, shift passes | 20 flops added, 8 chains of 362 to 363, order kept, shift passes |
-| ECO cells | at most 300 added, resized or moved | n/a | 177 (sign-off), 175 (own count) | 266 (sign-off), 271 (own count) |
+| ECO cells | at most 300 added, resized or moved | n/a | 178 (sign-off), 174 (own count) | 273 (sign-off), 290 (own count) |
 | frozen outline, pins, pin order, clock tree, met5 | unchanged | n/a | pass | pass (20 new sinks listed) |
-| standard cells | about 38,000 placed (estimate) | 67,941 synthesized, 0.457 mm2 after routing | 0.458 mm2 | 0.461 mm2 |
+| standard cells | about 38,000 placed (estimate) | 67,941 synthesized, 0.456 mm2 after routing | 0.457 mm2 | 0.460 mm2 |
 | bench, coverage, mutants | pass | pass: 100%, mutants 28/30 and 19/20 | pass, same | pass, same |
 | final netlist against the synthesized one and the RTL | equal | equal | equal | equal |
 
@@ -68,12 +66,13 @@ Closed:
   and a two-round timing ECO stage on the routed database.
 - `tests/run_bench.sh` runs the cases on a gate netlist too, with its own stand-ins for the kit's flip-flop
   primitives, which Verilator would otherwise make blocking (`doc/verification.rst`, section Gate-level runs of
-  the script). All 11 runs pass on revision A's final netlist of run r6, and fail with one gate changed.
-- Revision A: SIGNOFF PASS from a clean checkout (run r6, again in run r7).
+  the script). All 11 runs pass on revision A's final netlist of run r6, and fail with one gate changed, and all 12 on each
+  ECO netlist of runs r7 and r8.
+- Revision A: SIGNOFF PASS from a clean checkout (runs r6 and r8, and again in run r7).
 - ECO 1 (step clamp) and ECO 2 (low-correlation hold, revision B) on the routed database, each a scripted stage
   driven by make (`flow/eco_step_clamp.tcl`, `flow/eco_threshold_hold.tcl`, rules in `eco/eco.mk`): the change
   is synthesized on its own (`eco/eco*/patch.v`) and inserted at proved taps of the routed netlist, with every old
-  cell locked, then two timing rounds on fresh extractions. Each gives SIGNOFF PASS on its configuration
+  cell locked, then two timing rounds on fresh extractions. Each gives SIGNOFF PASS in runs r7 and r8 on its configuration
   (`signoff/dse_eco1.toml`, `signoff/dse_eco2.toml`), with the frozen outline, pins, pin order, clock tree and
   met5, and fewer than 300 cells added, resized or moved.
 - `make signoff` signs off all three revisions side by side and measures the refinement loop in each one's
@@ -82,22 +81,32 @@ Closed:
 
 Open:
 
-- Clock skew at ss misses the specification's 250 ps: 328.9 ps in runs r6 and r7 for revision A and ECO 1, and
-  367.6 ps for revision B, whose 20 new flops hang on one leaf (record `runs/eco2_low_correlation_hold.rst`), after the tool's tree (run r2, 765 ps), the own tree on estimated wires (run r3, 762 ps), the own
-  tree with a post-route skew step (runs r4 to r6: 646, 364 and 329 ps) and a tree balanced where it is built
-  (run c1, 385 ps at global route, not adopted). Run c2 found the cause of the drift between the tree and the
-  routed layout: the tree's nets were timed as signal wires. Marked as clock nets, the same tree read 290 ps at
-  global route, but one input port path failed setup by 0.76 ns there, unanalysed. Listed in `signoff/pending`;
-  the project's clock report fails on it, so `make signoff` ends with an error although sign-off passes.
-- The release run r7 was not one `make signoff` from an empty folder: revision A's layout came from run r6's
-  `make final` at commit bffe4f7 in the same clone, whose stage inputs are unchanged since (content stamps), and
-  the ECO stages were built by `make signoff-eco1 signoff-eco2` after revision A's second sign-off. A run from an
-  empty folder at the release commit takes about 6 hours (revision A's flow about 3 h 10 min, the ECOs about 1 h
-  each, sign-off about 1 h) and has not been made.
-- ECO 2's first round buffers the threshold's wires across the block on placement estimates (92 buffers); the
-  later rounds on extracted wires found nothing to repair, so some of those buffers may be more than the routed
-  wires need. Its 20 new flops all hang on one clock leaf, which raised revision B's skew by 38.7 ps. Both are in
-  `runs/eco2_low_correlation_hold.rst`; neither was reworked, since the cell goal and sign-off pass.
+- Clock skew at ss misses the specification's 250 ps: 282.0 ps for revision A, 281.5 ps for ECO 1 and
+  387.4 ps for revision B in run r8 (328.9, 328.9 and 367.6 ps in run r7), after the tool's tree (run r2,
+  765 ps), the own tree on estimated wires (run r3, 762 ps), the own tree with a post-route skew step (runs r4 to
+  r6: 646, 364 and 329 ps) and a tree balanced where it is built (run c1, 385 ps at global route, not adopted).
+  Run c2 found the cause of the drift between the tree and the routed layout: the tree's nets were timed as
+  signal wires. Marked as clock nets, the same tree read 290 ps at global route, but one input port path failed
+  setup by 0.76 ns there, unanalysed. Revision B adds its 20 new flops to one leaf of the configuration gate,
+  whose old sinks then arrive 110 ps later. Two rules that spread them over the gate's leaves (trials s1 and s2
+  in `runs/eco2_low_correlation_hold.rst`) were judged on placement estimates, which do not rank the leaves as
+  the routed layout does, and neither was adopted. Listed in `signoff/pending`; the project's clock report fails
+  on it, so `make signoff` ends with an error although sign-off passes.
+- The release run r8 was stopped once, at revision A's post-route ECO stage, by a kill command meant for a
+  trial elsewhere. It was started again in the same folder, while the wrapper's `make handoff` rebuilt the same
+  stages beside it for 50 minutes until it was stopped (`runs/r8_release.rst`). Every stage before that ran once
+  from the empty folder, and sign-off judges the final files on their own, but release 1.0 was not made by one
+  uninterrupted `make signoff`. A second run from an empty folder takes about 5 h 30 min and was not made.
+- The own clock tree is not repeatable: from the same placement, runs r6 and r8 built different trees (a
+  balancing round read 3.946 ns in one and 3.947 ns in the other), and revision A's skew moved from 328.9 to
+  282.0 ps. Runs r4 and r6 had built the same tree bit for bit. The cause was not traced, so a rebuild of the
+  release commit can give a slightly different layout.
+- ECO 2's first round buffers the threshold's wires across the block on placement estimates (89 buffers in
+  run r8); the later rounds on extracted wires found little to repair, so some of those buffers may be more than
+  the routed wires need. Not reworked, since the cell goal and sign-off pass.
+- The ECO sign-off targets run the clock report without their own build folder, so its per-pin table
+  (`reports/clock_pins_func.txt`) is written into revision A's folder, and the three sign-offs that run side by
+  side overwrite it. The summary that each prints in the log is its own revision's.
 - Surviving mutants (within the bars), in all three revisions: the CORDIC's clock-gate enable stuck on, a lane
   strobe register without reset, and a post macro's write select that differs in shift. No pin-level test can
   see them, and the reasons are in `doc/verification.rst`.
