@@ -104,6 +104,9 @@ Open:
 - ECO 2's first round buffers the threshold's wires across the block on placement estimates (89 buffers in
   run r8); the later rounds on extracted wires found little to repair, so some of those buffers may be more than
   the routed wires need. Not reworked, since the cell goal and sign-off pass.
+- The ECO revisions pass with small margins in run r8: ECO 1's setup slack is +0.031 ns (+0.164 ns in run r7),
+  and revision B has 290 of 300 ECO cells by the own count and 144.7 ps of clock-pin slew at tt against 150 ps.
+  A rebuild with another clock tree (see above) moves these figures.
 - The ECO sign-off targets run the clock report without their own build folder, so its per-pin table
   (`reports/clock_pins_func.txt`) is written into revision A's folder, and the three sign-offs that run side by
   side overwrite it. The summary that each prints in the log is its own revision's.
