@@ -13,8 +13,7 @@ again in the same build folder. ``make signoff SIGNOFF_ARGS=--record`` was start
 ran revision A's ECO and final stages side by side, seven minutes apart, until the first one was stopped at
 03:33 in ECO 1's first round. Both printed the same stage figures. The final files of revision A (03:27) and
 everything after them come from the second make, whose stages, by the times of the files, read only files
-that it had written itself. The
-stages before the ECO stage ran once, from the empty folder. Sign-off checks the final files on their own
+that it had written itself. The stages before the ECO stage ran once, from the empty folder. Sign-off checks the final files on their own
 (equivalence with the RTL, DRC, LVS, timing), so its verdicts do not depend on how the files were written.
 
 Results
