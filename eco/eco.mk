@@ -97,7 +97,7 @@ signoff-$(1): $$($(1)_DIR)/final.gds $$($(1)_DIR)/reports/route.png
 	signoff run signoff/dse_$(1).toml $$(SIGNOFF_ARGS) || status=1; \
 	BUILD=$$($(1)_DIR)/verif/scan_shift tests/scan_shift.sh $$($(1)_DIR)/final.v $$($(1)_DIR)/reports/scan_chains.txt || status=1; \
 	BUILD=$$($(1)_DIR)/verif/xcheck tests/xcheck.sh $$($(1)_DIR)/final.v || status=1; \
-	CHECK_DB=$$($(1)_DIR)/final.odb $$(OPENROAD) -exit -no_splash scripts/clock_report.tcl 2>&1 | grep -v "^\[" ; \
+	BUILD_DIR=$$($(1)_DIR) CHECK_DB=$$($(1)_DIR)/final.odb $$(OPENROAD) -exit -no_splash scripts/clock_report.tcl 2>&1 | grep -v "^\[" ; \
 	  test $$$${PIPESTATUS[0]} -eq 0 || status=1; \
 	CHECK_DB=$$($(1)_DIR)/final.odb $$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v "^\["; \
 	  test $$$${PIPESTATUS[0]} -eq 0 || status=1; \
