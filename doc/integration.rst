@@ -6,8 +6,9 @@ tile reader's stream on its west edge and gives one result per kernel to the str
 the interface description (Interface of the DSE engine) defines. The top sees an outline of 2900.52 by 1817.92 um,
 signal pins on three edges, supply pins on met5 straps and one functional clock.
 
-Unless a figure says otherwise, it comes from the release run r8, which built all three revisions from a clean
-checkout of commit 4e167c1 and gives SIGNOFF PASS on each. The project's own clock report still misses the
+Unless a figure says otherwise, it comes from the release run r9, which built all three revisions from a clean
+checkout of commit f0ac635 and gives SIGNOFF PASS on each. Its final netlists, DEFs and views equal those of
+run r8. The project's own clock report still misses the
 specification's skew target of 250 ps at ss, with 282.0 ps in revision A.
 
 Views
@@ -71,7 +72,7 @@ Clocks
 ``clk`` (12.5 ns) and ``test_clk`` (50 ns, scan shift only, unrelated to ``clk``) both enter at the south edge.
 The block's clock multiplexer passes one of them into a single tree, which reaches 2,895 sinks: every flip-flop
 and each SRAM clock pin. The table gives the insertion delay from the pin to the sinks, as
-``scripts/clock_report.tcl`` reports it on run r8's final database of revision A with the flow's nominal SPEF at
+``scripts/clock_report.tcl`` reports it on run r9's final database of revision A with the flow's nominal SPEF at
 every corner. The arrivals are late ones, with the SDC's 5% derate.
 
 ========  ======  =========  ==========  =========  =========
@@ -86,7 +87,7 @@ test_clk  ff      1443.4     1535.1      1638.2     194.8
 ========  ======  =========  ==========  =========  =========
 
 The specification's skew target of 250 ps at ss is not met. Sign-off's clock check still passes, because it
-only holds the registers on port paths within 500 ps of the mean arrival (150 ps at ss in run r8).
+only holds the registers on port paths within 500 ps of the mean arrival (150 ps at ss in run r9).
 
 The port budgets count from the registers' mean clock arrival, not from the ``clk`` pin. In the functional mode
 ``in_*``, ``scan_en`` and ``scan_in`` have 5.6 ns of input delay and ``out_*`` and ``scan_out`` 5.0 ns of output
@@ -109,15 +110,15 @@ The timing models give the same relation as arcs against the ``clk`` pin, withou
 Corner  ``clk`` insertion (ns)  ``in_*`` setup, hold (ns)  ``scan_en`` setup, hold (ns)  ``clk`` to ``out_*``
                                                                                          at 10 fF (ns)
 ======  ======================  =========================  ============================  =====================
-ss      3.50 to 4.04            -0.12, 2.96                1.72, 2.65                    4.57 to 5.21
-tt      1.90 to 2.26            -0.12, 1.67                0.95, 1.50                    2.49 to 2.80
-ff      1.22 to 1.48            -0.13, 1.10                0.63, 1.01                    1.62 to 1.81
+ss      3.49 to 4.03            -0.33, 2.97                1.74, 2.50                    4.61 to 5.21
+tt      1.90 to 2.25            -0.24, 1.68                0.97, 1.42                    2.51 to 2.81
+ff      1.21 to 1.48            -0.23, 1.11                0.63, 0.96                    1.63 to 1.83
 ======  ======================  =========================  ============================  =====================
 
 Setup and hold are the worst over the ports of the group. A negative setup means that the data may reach the pin
 after the clock edge does, because the input registers are clocked 3.5 to 4.0 ns later at ss. The delay from pin
-to input register is not the same for every bit, so the windows differ too, by up to 2.5 ns of setup at ss (the
-setup is -0.12 ns for ``in_data[25]`` and -2.66 ns for ``in_data[68]``).
+to input register is not the same for every bit, so the windows differ too, by up to 2.3 ns of setup at ss (the
+setup is -0.33 ns for ``in_data[85]`` and -2.66 ns for ``in_data[68]``).
 
 Reset and scan
 --------------
@@ -130,7 +131,7 @@ drive it from any domain.
 In functional use ``scan_mode`` and ``scan_en`` must be low, and ``scan_out`` then reads 0. The functional SDC
 holds ``scan_mode`` at 0 but times ``scan_en`` and ``scan_in`` as ordinary inputs of ``clk``. For scan, the tester
 sets ``scan_mode`` high. With ``scan_en`` also high, ``test_clk`` clocks every flip-flop and the eight chains (359
-to 360 flops each in run r8) shift from ``scan_in[i]`` to ``scan_out[i]``. Capture runs on ``clk`` with
+to 360 flops each in run r9) shift from ``scan_in[i]`` to ``scan_out[i]``. Capture runs on ``clk`` with
 ``scan_en`` low. The tester stops both clocks while it changes ``scan_en``. With ``scan_mode`` high the
 synchroniser is bypassed, so ``rst_n`` acts directly and must rise at least a quarter period before a rising edge
 of ``clk``. The SRAMs are outside the chains, and their chip selects are held inactive while ``scan_en`` is high.
@@ -150,13 +151,13 @@ The top feeds the straps at their west and east ends, where its ring reaches the
 places the feed points 1 um inside both ends of every full strap, 36 points on each net. The abstract obstructs
 met5 over the die, so the top's grid has no other way in.
 
-The drop limit is 3% of 1.8 V (54 mV) on each rail. Sign-off of run r8 gives 0.62% on ``VPWR`` and 0.63%
+The drop limit is 3% of 1.8 V (54 mV) on each rail. Sign-off of run r9 gives 0.62% on ``VPWR`` and 0.63%
 (11.3 mV) on ``VGND`` at 108.1 mW, the typical corner at the workload's activity, which is about 60 mA a rail. The
 block's drop adds to the top's drop up to the strap ends.
 
 The SRAMs count twice in that power. Sign-off's ``macro_mw`` setting adds the specification's assumption, 5 mW to
 each 512x32 macro and 3 mW to each 256x32 macro, on top of the power that their typical Liberty gives at the
-workload's activity (4.45 mW and 3.09 mW a macro). The macros thus make 62.1 mW of the 108.3 mW, of which 32 mW is
+workload's activity (4.45 mW and 3.09 mW a macro). The macros thus make 62.1 mW of the 108.1 mW, of which 32 mW is
 the assumption, and the drop is judged at that total. The SRAM part rests on a typical-only view and is an
 estimate. The flow itself runs no power or drop analysis.
 
@@ -200,10 +201,10 @@ tracker keeps its seed. The interface description (section Revisions) gives the 
 specification (section Revision changes) the arithmetic. A top that writes a threshold of 0, the reset value,
 sees revision B behave as ECO 1.
 
-All three revisions are signed off in the release run r8 (record ``runs/r8_release.rst``; the changes are
+All three revisions are signed off in the release run r9 (record ``runs/r9_release.rst``; the changes are
 described in ``runs/eco1_step_clamp.rst`` and ``runs/eco2_low_correlation_hold.rst``), and ``make handoff``
 builds each one's views. At the ports they differ as follows, by ``scripts/model_compare.py`` on the timing
-models of run r8 against revision A's:
+models of run r9 against revision A's:
 
 ==========  =====================================================================================================
 Revision    Difference at the ports

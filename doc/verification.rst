@@ -212,6 +212,6 @@ B           12 pass     100% of lines   28 of 30, 19 of 20      slot 352, latenc
 The survivors are the three of revision A (the lane's ``accumulate`` without reset, ``vector_load`` stuck at 1,
 and a post macro's write select in shift), for the reasons above. ``make loop-length`` measures the refinement
 loop at 14 cycles in the RTL of each revision. The gate-level runs of ``tests/run_bench.sh`` (see above) pass on
-the final netlists of runs r7 and r8 as well: 12 runs each on ECO 1 and revision B, with slot 352 and latency
-354 cycles, each with its revision's patched bench and cases. The release run r8 gives the same sign-off results
-as the table above on both ECO revisions.
+the final netlists of runs r7, r8 and r9 as well: 12 runs each on ECO 1 and revision B, with slot 352 and
+latency 354 cycles, each with its revision's patched bench and cases. The release runs r8 and r9 give the same
+sign-off results as the table above on both ECO revisions.

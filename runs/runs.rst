@@ -38,6 +38,10 @@ r8     4e167c1  release run: make signoff  +0.310    0         +0.051    0      
                 from an empty folder,                                                    44.21% utilization
                 resumed once (SIGNOFF
                 PASS on all three)
+r9     f0ac635  release run: make signoff  +0.310    0         +0.051    0         clean  as run r8 (same
+                from an empty folder,                                                    netlists and DEFs)
+                uninterrupted (SIGNOFF
+                PASS on all three)
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 
 Run r2 took the RTL of eb3cccf with the first versions of the clock tree and routing scripts, which were not
@@ -47,7 +51,8 @@ Hold in run r4 is at ff; at tt it is +0.001 ns.
 
 Records: ``p2_trial_placement.rst``, ``p3_lane_pipeline.rst``, ``r2_first_route.rst``, ``r3_first_signoff.rst``,
 ``r4_make_signoff.rst``, ``r5_eco_rerun.rst``, ``c1_balanced_tree.rst``, ``c2_marked_clock_nets.rst``,
-``r6_closure.rst``, ``eco1_step_clamp.rst``, ``eco2_low_correlation_hold.rst``, ``r8_release.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
+``r6_closure.rst``, ``eco1_step_clamp.rst``, ``eco2_low_correlation_hold.rst``, ``r8_release.rst``,
+``r9_release.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
 with global-route parasitics (their hold is at ff in the same session). Run r6 is ``make final`` from a clean
 clone of bffe4f7, then ``make signoff`` after a pull to 0d17426, which changed no input of a layout stage. Run
 r7 is the release run in the same clone: ``make signoff`` after a pull to 01fd703 signed off revision A again,
@@ -55,8 +60,13 @@ then ``make -k -j2 signoff-eco1 signoff-eco2`` after a pull to 5e9f5eb built and
 ``eco1_step_clamp.rst`` and ``eco2_low_correlation_hold.rst``; its row gives revision A's figures). ECO 1:
 setup +0.164 ns, hold +0.056 ns, 177 cells by sign-off's count. Revision B: setup +0.137 ns, hold +0.061 ns, 266 cells by sign-off's count.
 
-Run r8 is the release run of release 1.0: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 4e167c1
+Run r8 was the first release run: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 4e167c1
 with an empty build folder, stopped once at revision A's ECO stage and started again in the same folder (record
 ``r8_release.rst``). Its row gives revision A's figures. ECO 1: setup +0.031 ns, hold +0.051 ns, 178 cells by
 sign-off's count. Revision B: setup +0.104 ns, hold +0.059 ns, 273 cells by sign-off's count. From the same placement as run r6, run r8 built a different clock tree
 (282.0 ps of skew at ss against 328.9 ps), and the cause was not traced.
+
+Run r9 is the release run of release 1.0: ``make signoff SIGNOFF_ARGS=--record`` and then ``make handoff`` in a
+fresh clone of f0ac635 with an empty build folder, neither stopped nor restarted (record ``r9_release.rst``). Its
+row gives revision A's figures; ECO 1 and revision B have run r8's figures, since all three final netlists and
+DEFs equal run r8's. ``signoff run --release`` passes on each revision's final files.

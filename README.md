@@ -6,17 +6,18 @@ tile in eight SRAM macros (a 256x32 and a 512x32 per quadrant, double-buffered),
 complex lanes over three refinement passes that steer the axial shift through a scaled CORDIC, and gives the
 axial, lateral and elevational shifts with the correlation magnitude on a 64-bit result port.
 
-Release 1.0 is commit 4e167c1. The release run r8 built it from an empty folder with `make signoff
-SIGNOFF_ARGS=--record` and `make handoff`, and its three revisions give SIGNOFF PASS: revision A, revision A
-with ECO 1 (the step clamp) and revision B (ECO 2, the low-correlation hold, on top of ECO 1). The run was
-stopped once at revision A's post-route ECO stage and started again in the same folder (record
-`runs/r8_release.rst`). One target of the specification is missed after more than three attempts: the clock
-skew at ss (282.0 ps against 250 ps in revision A, 281.5 ps with ECO 1, 387.4 ps in revision B; listed in
-`signoff/pending`), so the project's own clock report fails on all three revisions and `make signoff` ends
-with an error. Later commits change only `tests/run_bench.sh`, which `make signoff` does not use, the
-reason text in `signoff/pending`, and the documents.
+Release 1.0 is commit f0ac635. The release run r9 built it from an empty folder with one `make signoff
+SIGNOFF_ARGS=--record`, neither stopped nor restarted, then `make handoff`, and its three revisions give SIGNOFF
+PASS: revision A, revision A with ECO 1 (the step clamp) and revision B (ECO 2, the low-correlation hold, on top
+of ECO 1). Inside the make, ECO 1's sign-off was killed by the out-of-memory killer, because sign-off runs
+started beside it had filled the memory; it was made again alone with `make signoff-eco1`, which rebuilt
+nothing (record `runs/r9_release.rst`). `signoff run --release` passes on all three. One target of the
+specification is missed after more than three attempts: the clock skew at ss (282.0 ps against 250 ps in
+revision A, 281.5 ps with ECO 1, 387.4 ps in revision B; listed in `signoff/pending`), so the project's own
+clock report fails on all three revisions and `make signoff` ends with an error. Later commits change only the
+documents and the run records.
 
-![routed design, revision A of run r8](runs/r8_route.png)
+![routed design, revision A of runs r8 and r9, whose layouts are the same](runs/r8_route.png)
 
 The specification is `doc/plan.rst` with the port-level description in `doc/interface.rst`. The design review's
 findings are in `doc/design_review.rst`, the test plan in `doc/verification.rst` and the integration notes in
@@ -25,7 +26,8 @@ findings are in `doc/design_review.rst`, the test plan in `doc/verification.rst`
 ## Targets and results
 
 Timing figures through the SRAMs rest on their typical-only views and are estimates, as sign-off notes. Figures
-come from the release run r8 of `runs/runs.rst` (record `runs/r8_release.rst`), at commit 4e167c1. Short
+come from the release run r9 of `runs/runs.rst` (record `runs/r9_release.rst`), at commit f0ac635, and equal
+those of run r8 (commit 4e167c1), which built the same layouts. Short
 sign-off excerpts (worst paths per mode and corner, IR) are in `runs/revA_signoff.txt`, `runs/eco1_signoff.txt`
 and `runs/eco2_signoff.txt`, and all recorded figures in `runs/signoff.csv`. The ECO records
 `runs/eco1_step_clamp.rst` and `runs/eco2_low_correlation_hold.rst` describe the changes as run r7 built them.
@@ -33,6 +35,7 @@ and `runs/eco2_signoff.txt`, and all recorded figures in `runs/signoff.csv`. The
 | Target | Specification | Revision A | A with ECO 1 | Revision B |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed |
+| release bars (`signoff run --release`) | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
 | slot | 352 cycles | 352 | 352 | 352 |
 | throughput | 227,000 kernels/s | 227,272 kernels/s | 227,272 | 227,272 |
 | kernel latency | at most 356 cycles, equal for all | 354, equal (RTL, synthesized and final netlist) | 354 | 354 |
@@ -67,14 +70,18 @@ Closed:
 - `tests/run_bench.sh` runs the cases on a gate netlist too, with its own stand-ins for the kit's flip-flop
   primitives, which Verilator would otherwise make blocking (`doc/verification.rst`, section Gate-level runs of
   the script). All 11 runs pass on revision A's final netlist of run r6, and fail with one gate changed, and all 12 on each
-  ECO netlist of runs r7 and r8.
-- Revision A: SIGNOFF PASS from a clean checkout (runs r6 and r8, and again in run r7).
+  ECO netlist of runs r7 and r8 (run r9's are the same files).
+- Revision A: SIGNOFF PASS from a clean checkout (runs r6, r8 and r9, and again in run r7).
 - ECO 1 (step clamp) and ECO 2 (low-correlation hold, revision B) on the routed database, each a scripted stage
   driven by make (`flow/eco_step_clamp.tcl`, `flow/eco_threshold_hold.tcl`, rules in `eco/eco.mk`): the change
   is synthesized on its own (`eco/eco*/patch.v`) and inserted at proved taps of the routed netlist, with every old
-  cell locked, then two timing rounds on fresh extractions. Each gives SIGNOFF PASS in runs r7 and r8 on its configuration
+  cell locked, then two timing rounds on fresh extractions. Each gives SIGNOFF PASS in runs r7, r8 and r9 on its configuration
   (`signoff/dse_eco1.toml`, `signoff/dse_eco2.toml`), with the frozen outline, pins, pin order, clock tree and
   met5, and fewer than 300 cells added, resized or moved.
+- Release 1.0: run r9 made it with one `make signoff SIGNOFF_ARGS=--record` and `make handoff` from an empty
+  folder at commit f0ac635 (`runs/r9_release.rst`), with ECO 1's sign-off made again alone after an
+  out-of-memory kill inside the make. All three revisions give SIGNOFF PASS, `signoff run --release` passes on
+  all three, and all 33 hand-off views were built.
 - `make signoff` signs off all three revisions side by side and measures the refinement loop in each one's
   RTL; `make handoff` builds each revision's views (GDS, LEF abstract, Liberty at ss, tt and ff each in its own
   session, netlist, SPEF per corner, a standalone SDC per mode). Integration notes in `doc/integration.rst`.
@@ -82,7 +89,7 @@ Closed:
 Open:
 
 - Clock skew at ss misses the specification's 250 ps: 282.0 ps for revision A, 281.5 ps for ECO 1 and
-  387.4 ps for revision B in run r8 (328.9, 328.9 and 367.6 ps in run r7), after the tool's tree (run r2,
+  387.4 ps for revision B in runs r8 and r9 (328.9, 328.9 and 367.6 ps in run r7), after the tool's tree (run r2,
   765 ps), the own tree on estimated wires (run r3, 762 ps), the own tree with a post-route skew step (runs r4 to
   r6: 646, 364 and 329 ps) and a tree balanced where it is built (run c1, 385 ps at global route, not adopted).
   Run c2 found the cause of the drift between the tree and the routed layout: the tree's nets were timed as
@@ -92,27 +99,23 @@ Open:
   in `runs/eco2_low_correlation_hold.rst`) were judged on placement estimates, which do not rank the leaves as
   the routed layout does, and neither was adopted. Listed in `signoff/pending`; the project's clock report fails
   on it, so `make signoff` ends with an error although sign-off passes.
-- The release run r8 was stopped once, at revision A's post-route ECO stage, by a kill command meant for a
-  trial elsewhere. It was started again in the same folder, while the wrapper's `make handoff` rebuilt the same
-  stages beside it for 50 minutes until it was stopped (`runs/r8_release.rst`). Every stage before that ran once
-  from the empty folder, and sign-off judges the final files on their own, but release 1.0 was not made by one
-  uninterrupted `make signoff`. A second run from an empty folder takes about 5 h 30 min and was not made.
-- The own clock tree is not repeatable: from the same placement, runs r6 and r8 built different trees (a
-  balancing round read 3.946 ns in one and 3.947 ns in the other), and revision A's skew moved from 328.9 to
-  282.0 ps. Runs r4 and r6 had built the same tree bit for bit. The cause was not traced, so a rebuild of the
-  release commit can give a slightly different layout.
+- The own clock tree was not the same in every run: runs r4 and r6 built one tree, bit for bit, and runs r8
+  and r9, and a repeat of run r8's clock-tree stage alone, another one from the same placement and scripts (a
+  balancing round read 3.946 ns in the first pair and 3.947 ns in the second). Revision A's skew is 328.9 ps
+  with the first tree and 282.0 ps with the second. The cause was not traced. Runs r8 and r9 give the same
+  final netlists and DEFs for all three revisions.
 - ECO 2's first round buffers the threshold's wires across the block on placement estimates (89 buffers in
   run r8); the later rounds on extracted wires found little to repair, so some of those buffers may be more than
   the routed wires need. Not reworked, since the cell goal and sign-off pass.
-- The ECO revisions pass with small margins in run r8: ECO 1's setup slack is +0.031 ns (+0.164 ns in run r7),
+- The ECO revisions pass with small margins in runs r8 and r9: ECO 1's setup slack is +0.031 ns (+0.164 ns in run r7),
   and revision B has 290 of 300 ECO cells by the own count and 144.7 ps of clock-pin slew at tt against 150 ps.
   A rebuild with another clock tree (see above) moves these figures.
-- The ECO sign-off targets run the clock report without their own build folder, so its per-pin table
-  (`reports/clock_pins_func.txt`) is written into revision A's folder, and the three sign-offs that run side by
-  side overwrite it. The summary that each prints in the log is its own revision's.
 - Surviving mutants (within the bars), in all three revisions: the CORDIC's clock-gate enable stuck on, a lane
   strobe register without reset, and a post macro's write select that differs in shift. No pin-level test can
   see them, and the reasons are in `doc/verification.rst`.
+- `make signoff` runs up to three sign-offs side by side with the ECO stages, and one sign-off takes about 8 GB
+  with peaks well above. With two more sign-off runs and hand-off builds beside it, the 47 GB machine ran out of
+  memory in run r9 and the kernel stopped ECO 1's sign-off. Run nothing large beside `make signoff`.
 - The cell count is well above the requirements' estimate (see the specification, section Size).
 - The timing models leave out the SRAMs' corner behaviour (typical views only, marked as estimates), and the
   macro power is counted twice by sign-off's power figure (see `doc/integration.rst`).
@@ -137,6 +140,7 @@ revision's final layout; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), `ma
 `make signoff-eco1` and `make signoff-eco2` (one revision each, about 55 minutes), `make loop-length`,
 `make handoff` (every revision's views in `build/*/handoff`, 6 to 8 minutes each after the layouts), and
 `tests/run_bench.sh` for the testbench alone. `scripts/eco_slack.tcl`, `scripts/model_compare.py` and
-`scripts/signoff_excerpt.sh` give the figures of the ECO records and the excerpts in `runs/`.
+`scripts/signoff_excerpt.sh` give the figures of the ECO records and the excerpts in `runs/`. `signoff run
+signoff/NAME.toml --release --out DIR` applies the release bars to one revision's built files.
 `build/` may be a link to a cache folder. The case files in `tests/cases/` are written by
 `tests/make_cases.py`.
