@@ -12,10 +12,12 @@ One sign-off inside it did not finish: at 10:50 the kernel's out-of-memory kille
 signoff/dse_eco1.toml --record`` after its first 24 checks (all passed), because sign-off runs that were started
 beside the make (see below) had filled the machine's 47 GB. The make went on with ECO 1's own checks and with
 revision B, and ended with an error, as it does anyway on the clock report. ECO 1's sign-off was then made again
-with ``make signoff-eco1 SIGNOFF_ARGS=--record`` in the same clone, once ``make signoff`` and ``make handoff`` had
-ended (@ECO1_RERUN@), with only the ``--release`` run of revision B beside it; it rebuilt nothing, since every file
-that it needs was up to date. A ``signoff run --release`` of ECO 1 on the same final files, started beside the
-make, had already passed all of its checks.
+with ``make signoff-eco1 SIGNOFF_ARGS=--record`` in the same clone, after ``make signoff`` and ``make handoff``
+had ended, from 12:37 to 13:27, with only the ``--release`` run of revision B beside it until 12:58. It rebuilt
+nothing, since every file that it needs was up to date, and gave SIGNOFF PASS with 30 checks; its own checks gave
+the same results as inside the make (all pass but the clock report's skew, 281.5 ps), and the recorded figures
+equal the committed ones. A ``signoff run --release`` of ECO 1 on the same final files, started beside the make,
+had already passed all of its checks.
 
 Commit f0ac635 differs from run r8's commit 4e167c1 in two files besides the documents: ``tests/run_bench.sh``,
 which ``make signoff`` does not use, and one line of ``eco/eco.mk``, by which the ECO sign-off targets' clock
