@@ -10,7 +10,7 @@ Release 1.0 is commit f0ac635. The release run r9 built it from an empty folder 
 SIGNOFF_ARGS=--record`, neither stopped nor restarted, then `make handoff`, and its three revisions give SIGNOFF
 PASS: revision A, revision A with ECO 1 (the step clamp) and revision B (ECO 2, the low-correlation hold, on top
 of ECO 1). Inside the make, ECO 1's sign-off was killed by the out-of-memory killer, because sign-off runs
-started beside it had filled the memory; it was made again alone with `make signoff-eco1`, which rebuilt
+started beside it had filled the memory; it was made again with `make signoff-eco1` after the make, which rebuilt
 nothing (record `runs/r9_release.rst`). `signoff run --release` passes on all three. One target of the
 specification is missed after more than three attempts: the clock skew at ss (282.0 ps against 250 ps in
 revision A, 281.5 ps with ECO 1, 387.4 ps in revision B; listed in `signoff/pending`), so the project's own
@@ -79,7 +79,7 @@ Closed:
   (`signoff/dse_eco1.toml`, `signoff/dse_eco2.toml`), with the frozen outline, pins, pin order, clock tree and
   met5, and fewer than 300 cells added, resized or moved.
 - Release 1.0: run r9 made it with one `make signoff SIGNOFF_ARGS=--record` and `make handoff` from an empty
-  folder at commit f0ac635 (`runs/r9_release.rst`), with ECO 1's sign-off made again alone after an
+  folder at commit f0ac635 (`runs/r9_release.rst`), with ECO 1's sign-off made again after an
   out-of-memory kill inside the make. All three revisions give SIGNOFF PASS, `signoff run --release` passes on
   all three, and all 33 hand-off views were built.
 - `make signoff` signs off all three revisions side by side and measures the refinement loop in each one's
