@@ -70,7 +70,7 @@ Closed:
 - `tests/run_bench.sh` runs the cases on a gate netlist too, with its own stand-ins for the kit's flip-flop
   primitives, which Verilator would otherwise make blocking (`doc/verification.rst`, section Gate-level runs of
   the script). All 11 runs pass on revision A's final netlist of run r6, and fail with one gate changed, and all 12 on each
-  ECO netlist of runs r7 and r8 (run r9's are the same files).
+  ECO netlist of runs r7, r8 and r9.
 - Revision A: SIGNOFF PASS from a clean checkout (runs r6, r8 and r9, and again in run r7).
 - ECO 1 (step clamp) and ECO 2 (low-correlation hold, revision B) on the routed database, each a scripted stage
   driven by make (`flow/eco_step_clamp.tcl`, `flow/eco_threshold_hold.tcl`, rules in `eco/eco.mk`): the change
