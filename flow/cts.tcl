@@ -239,7 +239,8 @@ proc nearest_leaf {leaves point} {
   foreach net $leaves {
     lassign [driver_location $net] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {$best eq "" || $distance < $best_distance
+        || $distance == $best_distance && [string compare [$net getName] [$best getName]] < 0} {
       set best $net
       set best_distance $distance
     }
@@ -294,7 +295,9 @@ proc port_registers {macro port} {
       lappend found {*}[driver_through_buffers $net]
     }
   }
-  return [lsort -unique $found]
+  # Sorted by name: a list of database handles sorts by their memory addresses, which differ from run to run.
+  set names [lsort -unique [lmap inst $found {$inst getName}]]
+  lmap name $names {$::block findInst $name}
 }
 
 set report [open $build/reports/macro_clocks.txt w]
@@ -311,10 +314,15 @@ foreach entry $macro_pins {
       dict incr counts $net
     }
   }
+  # The leaf that clocks most of the registers; between leaves that clock as many, the one nearest to them. Runs
+  # r4 and r6 took one leaf and runs r8 and r9 another here, because the tie went by the order of the registers'
+  # database handles, which are memory addresses.
+  set middle [centroid [lmap inst $registers {$inst getLocation}]]
   if {[dict size $counts]} {
-    set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+    set most [tcl::mathfunc::max {*}[dict values $counts]]
+    set leaf [nearest_leaf [dict keys [dict filter $counts value $most]] $middle]
   } else {
-    set leaf [nearest_leaf $leaves [centroid [lmap inst $registers {$inst getLocation}]]]
+    set leaf [nearest_leaf $leaves $middle]
   }
   # The pin gets a buffer of its own just outside the macro's edge, fed from the net that feeds the leaf's tap, so
   # that the tap's wires stay among its registers.
