@@ -374,6 +374,28 @@ proc sinks_below {net} {
   return $sinks
 }
 
+# clock nets
+# The placement estimate times a net with the clock wires only if the net is marked as a clock net, and the nets
+# that insert_buffer makes are not. Unmarked, the tree was estimated with the signal wires' met2 resistance, and
+# run r4's far branches arrived up to 0.35 ns early once routed (222 ps of skew after the tree, 565 ps at global
+# route; run c2). Every net from the clock mux down to the registers and macro pins is marked before each
+# measurement.
+proc mark_clock_nets {} {
+  set pending [list [[$::mux findITerm X] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [is_register $inst]} continue
+      if {[output_net $inst] ne "NULL"} {
+        lappend pending [output_net $inst]
+      }
+    }
+  }
+}
+
 proc clock_input {inst} {
   get_pins [$inst getName]/[expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
 }
@@ -394,6 +416,7 @@ proc balance {level points} {
   array unset ceiling
   for {set round 1} {$round <= $skew_rounds} {incr round} {
     detailed_placement
+    mark_clock_nets
     estimate_parasitics -placement
     set arrivals [lmap pins $sinks {latest_arrival $pins}]
     if {![info exists target]} {
@@ -466,6 +489,7 @@ balance taps $leaf_points
 # Port budgets now count from the registers' mean clock arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+mark_clock_nets
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

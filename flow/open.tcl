@@ -72,5 +72,8 @@ if {[info exists stage_input]} {
   # carried 1.7 times the wire capacitance of the met2 estimate (median 1.85 over 693 nets), so repair before
   # routing aimed at delays that routing then missed.
   set_wire_rc -signal -resistance 8.929e-04 -capacitance 2.0e-04
-  set_wire_rc -clock -layer met3
+  # Clock wires run across on met3 and up and down on met4, as the global router lays them. The estimate reads them
+  # only on nets marked as clock nets, which the clock tree stage does for every net of its tree.
+  set_wire_rc -clock -h_resistance 1.567e-04 -h_capacitance 2.14962e-04 \
+    -v_resistance 1.567e-04 -v_capacitance 1.48128e-04
 }
