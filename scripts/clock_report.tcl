@@ -1,6 +1,7 @@
 # Clock skew and insertion delay at every register and SRAM clock pin, at each corner
-# Usage: openroad -exit scripts/clock_report.tcl, with BUILD_DIR (or CHECK_DB), and optionally MODE, CORNERS and
-# TARGET_PS (skew allowed at ss, 250 by default).
+# Usage: openroad -exit scripts/clock_report.tcl, with BUILD_DIR (or CHECK_DB), and optionally MODE, CORNERS,
+# TARGET_PS (skew allowed at ss, 250 by default) and GLOBAL_ROUTING=1 (parasitics from the database's global
+# routes, for a database of the global route stage).
 set ::clock_tree_built 1
 if {![info exists ::env(CORNERS)]} {
   set ::env(CORNERS) {ss tt ff}
@@ -19,9 +20,12 @@ if {$extracted} {
   foreach corner $flow_corners {
     read_spef -corner $corner $spef
   }
+} elseif {[info exists ::env(GLOBAL_ROUTING)]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
+set parasitics [expr {$extracted ? "from SPEF" : [info exists ::env(GLOBAL_ROUTING)] ? "from global routes" : "estimated"}]
 
 # sinks
 set block [ord::get_db_block]
@@ -43,6 +47,12 @@ set sinks [lsort -unique $sinks]
 # late arrival of the rising edge at each sink, by corner
 # The arrivals include the SDC's 5% late derate, as setup checks see them. Arrivals exist once timing is updated.
 report_worst_slack -max -digits 3
+foreach corner $flow_corners {
+  set scene [sta::find_scene $corner]
+  puts [format "slack at %s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $corner \
+    [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+    [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+}
 foreach pin $sinks {
   set name [get_full_name $pin]
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -79,7 +89,7 @@ close $table
 
 # summary
 set failures 0
-puts "clock $clock_name in $mode, [llength $sinks] sinks, parasitics [expr {$extracted ? "from SPEF" : "estimated"}]"
+puts "clock $clock_name in $mode, [llength $sinks] sinks, parasitics $parasitics"
 puts [format "%-8s %10s %10s %10s %10s" corner min_ps mean_ps max_ps skew_ps]
 foreach corner $flow_corners {
   if {![info exists times($corner)]} {
