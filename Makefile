@@ -129,10 +129,14 @@ $(B)/final.gds: $(B)/final_gds.md5
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv in place of comparing them.
 SIGNOFF_ARGS ?=
 .PHONY: signoff-dse
+# The host and tool versions are written to $(B)/reports/host.txt at the start and the end, for the run record.
 signoff:
 	status=0; \
+	mkdir -p $(B)/reports; \
+	scripts/host_record.sh "make signoff start" > $(B)/reports/host.txt || status=1; \
 	$(MAKE) -k -j3 signoff-dse signoff-eco1 signoff-eco2 || status=1; \
 	$(MAKE) loop-length || status=1; \
+	scripts/host_record.sh "make signoff end" >> $(B)/reports/host.txt || status=1; \
 	exit $$status
 
 # The refinement loop's length in each revision's RTL (tests/loop_length.sh reads the RTL's hierarchy)
