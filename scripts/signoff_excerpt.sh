@@ -1,9 +1,10 @@
 #!/bin/bash
 # Short excerpt of one sign-off run's timing and IR reports, for a committed record in runs/
 # usage: scripts/signoff_excerpt.sh SIGNOFF_DIR LABEL > runs/FILE.txt
-# For each mode and corner it prints the five worst setup and hold paths of sign-off's own reports, and for each
-# supply net the summary of sign-off's IR report. Paths that start or end at an SRAM rest on the SRAMs' typical
-# views only and are marked as estimates. A report that is missing or has no path fails the script.
+# For each mode and corner it prints the five worst setup and hold paths of sign-off's own reports, then for each
+# mode the worst path of each kind of path (scripts/path_groups.tcl, run from the checkout), and for each supply
+# net the summary of sign-off's IR report. Paths that start or end at an SRAM rest on the SRAMs' typical views only
+# and are marked as estimates. A report that is missing or has no path fails the script.
 set -euo pipefail
 dir=$1
 label=$2
@@ -33,6 +34,21 @@ for mode in func shift; do
       fi
       echo "$lines"
     done
+  done
+done
+# Worst path of each kind (data inputs, other inputs, registers, SRAMs, outputs) by scripts/path_groups.tcl on
+# sign-off's layout and parasitics: setup at ss and hold at ff, in each mode.
+for mode in func shift; do
+  for check in "ss setup" "ff hold"; do
+    set -- $check
+    echo
+    echo "== $mode, worst $2 path of each kind at $1 (scripts/path_groups.tcl)"
+    if ! out=$(SIGNOFF_DIR=$dir MODE=$mode CORNER=$1 CHECK=$2 openroad -exit -no_splash scripts/path_groups.tcl 2>&1); then
+      echo "   path_groups failed: $(echo "$out" | grep -v '^\[' | tail -2)"
+      status=1
+      continue
+    fi
+    echo "$out" | grep -v '^\[' | grep -v '^Worst' | sed 's/^/   /'
   done
 done
 for net in VPWR VGND; do
