@@ -77,10 +77,12 @@ proc skew_parasitics {} {
 # Each has a first guess of what it adds at ss in front of a tap, which every round refines. The guesses are the
 # means measured on extracted wires after a first round on run r3's routed database: 73 clkbuf_16 0.228 ns, 31
 # clkbuf_8 0.198, 46 clkbuf_4 0.217, 28 clkdlybuf4s15 0.422 and 26 clkdlybuf4s25 0.559 (within 0.07 ns of each
-# mean). Even the fastest adds 0.2 ns, so a group less early than that is left to the trim below.
+# mean). Even the fastest adds 0.2 ns, so a group less early than that is left to the trim below. The delay cells
+# are the variants with the stronger output (_2), as in the tree stage: the weak ones slow most when their short
+# net to the tap is routed up to met3.
 set skew_cells {
   sky130_fd_sc_hd__clkbuf_8 0.20 sky130_fd_sc_hd__clkbuf_4 0.22 sky130_fd_sc_hd__clkbuf_16 0.23
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.42 sky130_fd_sc_hd__clkdlybuf4s25_1 0.56 sky130_fd_sc_hd__clkdlybuf4s50_1 0.90
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.42 sky130_fd_sc_hd__clkdlybuf4s25_2 0.56 sky130_fd_sc_hd__clkdlybuf4s50_2 0.90
 }
 foreach {cell delay} $skew_cells {
   set skew_cell_delay($cell) $delay

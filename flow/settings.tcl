@@ -60,10 +60,13 @@ set clock_branch_reach 400.0
 # Each SRAM clock pin gets its own buffer this far outside the macro's edge, fed beside the tap of its registers.
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set sram_clock_offset 8.0
-# Delay cells for skew, each with a first guess of its delay at ss in ns.
+# Delay cells for skew, each with a first guess of its delay at ss in ns. Only cells with a strong output: a delay
+# cell drives a tree buffer a few microns away, on a clock net that the router lifts to met3, and the placement
+# estimate doesn't see that stack. At global route of trial t1 the weak ones slowed by up to 112 ps (clkbuf_1, its
+# output slew 0.17 to 0.31 ns) and 68 ps (clkdlybuf4s25_1), against 10 ps for a clkbuf_16 on average.
 set clock_delay_cells {
-  sky130_fd_sc_hd__clkbuf_4 0.15 sky130_fd_sc_hd__clkbuf_2 0.18 sky130_fd_sc_hd__clkbuf_1 0.22
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.40 sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 sky130_fd_sc_hd__clkdlybuf4s50_1 0.90
+  sky130_fd_sc_hd__clkbuf_4 0.15 sky130_fd_sc_hd__clkdlybuf4s15_2 0.38 sky130_fd_sc_hd__clkdlybuf4s18_2 0.45
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.55 sky130_fd_sc_hd__clkdlybuf4s50_2 0.90
 }
 set skew_tolerance 0.05
 set skew_rounds 12
