@@ -8,10 +8,11 @@ set_dont_use [concat $dont_use_cells $repair_dont_use]
 # input and output registers at the pins
 # The specification (section Timing budgets) puts the input register at the west pins with no logic ahead of it,
 # and the output register at the east pins, driving them through a buffer. Placement alone drew them towards the
-# rest of their logic: in run r9, 87 of the 99 input flops lay more than 200 um from their pins and up to 3.1 mm, so the
-# input budget carried a wire across the block. Each flop that a west pin drives, and each that drives an east pin,
-# is put beside its pin on the pin's row and held there while global placement runs; legalization then moves it
-# to the nearest free sites.
+# rest of their logic: in run r9, 58 of the 99 input flops lay more than 200 um from their pins, up to 3.1 mm, so
+# the input budget carried a wire across the block, and 23 of the 65 output flops up to 289 um. Each flop that a
+# west pin drives, and each that drives an east pin, is put beside its pin on the pin's row and held there while
+# global placement runs; legalization then moves it to the nearest free sites (at most 14 and 28 um from the pins
+# in trial t1).
 proc pin_register {bterm} {
   set net [$bterm getNet]
   set flops {}
