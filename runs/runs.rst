@@ -42,6 +42,15 @@ r9     f0ac635  release run: make signoff  +0.310    0         +0.051    0      
                 from an empty folder,                                                    netlists and DEFs)
                 uninterrupted (SIGNOFF
                 PASS on all three)
+t1     84b2d18  global route: registers   +0.072    0         -0.015    0         n/a    0.385 mm2 cells at
+                at the pins, tree nets                                                   the floorplan, 371 ps
+                marked (not routed)                                                      of clock skew at ss
+t2     a2affe7  global route on t1's      -0.305    -3.318    +0.054    0         n/a    as t1, 276 ps of
+                placement, strong delay                                                  clock skew at ss
+                cells; then routed
+t4     a2affe7  global route on t1's      -0.311    -2.860    +0.056    0         n/a    as t1, 302 ps of
+       + trial  placement, spare leaves                                                  clock skew at ss
+                for ECO 2 (not adopted)
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 
 Run r2 took the RTL of eb3cccf with the first versions of the clock tree and routing scripts, which were not
@@ -52,7 +61,7 @@ Hold in run r4 is at ff; at tt it is +0.001 ns.
 Records: ``p2_trial_placement.rst``, ``p3_lane_pipeline.rst``, ``r2_first_route.rst``, ``r3_first_signoff.rst``,
 ``r4_make_signoff.rst``, ``r5_eco_rerun.rst``, ``c1_balanced_tree.rst``, ``c2_marked_clock_nets.rst``,
 ``r6_closure.rst``, ``eco1_step_clamp.rst``, ``eco2_low_correlation_hold.rst``, ``r8_release.rst``,
-``r9_release.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
+``r9_release.rst``, ``t1_t4_tree_trials.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
 with global-route parasitics (their hold is at ff in the same session). Run r6 is ``make final`` from a clean
 clone of bffe4f7, then ``make signoff`` after a pull to 0d17426, which changed no input of a layout stage. Run
 r7 is the release run in the same clone: ``make signoff`` after a pull to 01fd703 signed off revision A again,
@@ -70,3 +79,9 @@ Run r9 is the release run of release 1.0: ``make signoff SIGNOFF_ARGS=--record``
 fresh clone of f0ac635 with an empty build folder, neither stopped nor restarted (record ``r9_release.rst``). Its
 row gives revision A's figures; ECO 1 and revision B have run r8's figures, since all three final netlists and
 DEFs equal run r8's. ``signoff run --release`` passes on each revision's final files.
+
+Trials t1, t2 and t4 follow release 1.0 (record ``t1_t4_tree_trials.rst``). Their global-route rows are read by
+``scripts/clock_report.tcl`` in a session of one corner each, setup at ss and hold at ff, with the global routes'
+parasitics. Trial t1 is ``make route_global`` of 84b2d18's flow from run r9's synthesized netlist; t2 and t4 are
+the tree stage and global route on t1's placement, t4 with a spare-leaf change to ``flow/cts.tcl`` that was not
+committed. Trial t2 was then routed; see its record.

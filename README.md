@@ -14,8 +14,19 @@ started beside it had filled the memory; it was made again with `make signoff-ec
 nothing (record `runs/r9_release.rst`). `signoff run --release` passes on all three. One target of the
 specification is missed after more than three attempts: the clock skew at ss (282.0 ps against 250 ps in
 revision A, 281.5 ps with ECO 1, 387.4 ps in revision B; listed in `signoff/pending`), so the project's own
-clock report fails on all three revisions and `make signoff` ends with an error. Later commits change only the
-documents and the run records.
+clock report fails on all three revisions and `make signoff` ends with an error.
+
+A clean rebuild of release 1.0's commit does not give its own layout. Its clock tree stage broke a tie between two
+SRAM clock leaves by the order of memory addresses, so some runs built the tree of runs r4 and r6 and others that
+of runs r8 and r9 from the same placement; with the first tree, revision B's sign-off fails on its record
+(`eco_cells` 266 against the recorded 273). Release 1.0 itself is left as it was.
+
+Main has moved on towards release 1.1, and its flow has not been signed off in a full run yet. The tree stage now
+repeats (the tie goes by distance, then by name), the input and output registers sit at their pins as the
+specification's timing budgets plan, the clock tree's nets are timed as clock nets, and its delay cells all have a
+strong output. Trials t1 to t4 judged these changes at the tree stage and at global route (record
+`runs/t1_t4_tree_trials.rst`, section Results of trial t2 for the routed trial). Every figure in the tables
+below is release 1.0's, from run r9.
 
 ![routed design, revision A of runs r8 and r9, whose layouts are the same](runs/r8_route.png)
 
@@ -92,18 +103,22 @@ Open:
   387.4 ps for revision B in runs r8 and r9 (328.9, 328.9 and 367.6 ps in run r7), after the tool's tree (run r2,
   765 ps), the own tree on estimated wires (run r3, 762 ps), the own tree with a post-route skew step (runs r4 to
   r6: 646, 364 and 329 ps) and a tree balanced where it is built (run c1, 385 ps at global route, not adopted).
-  Run c2 found the cause of the drift between the tree and the routed layout: the tree's nets were timed as
-  signal wires. Marked as clock nets, the same tree read 290 ps at global route, but one input port path failed
-  setup by 0.76 ns there, unanalysed. Revision B adds its 20 new flops to one leaf of the configuration gate,
-  whose old sinks then arrive 110 ps later. Two rules that spread them over the gate's leaves (trials s1 and s2
-  in `runs/eco2_low_correlation_hold.rst`) were judged on placement estimates, which do not rank the leaves as
-  the routed layout does, and neither was adopted. Listed in `signoff/pending`; the project's clock report fails
-  on it, so `make signoff` ends with an error although sign-off passes.
-- The own clock tree was not the same in every run: runs r4 and r6 built one tree, bit for bit, and runs r8
-  and r9, and a repeat of run r8's clock-tree stage alone, another one from the same placement and scripts (a
-  balancing round read 3.946 ns in the first pair and 3.947 ns in the second). Revision A's skew is 328.9 ps
-  with the first tree and 282.0 ps with the second. The cause was not traced. Runs r8 and r9 give the same
-  final netlists and DEFs for all three revisions.
+  Listed in `signoff/pending`; the project's clock report fails on it, so `make signoff` ends with an error
+  although sign-off passes. Towards release 1.1 (record `runs/t1_t4_tree_trials.rst`): with the tree's nets timed
+  as clock nets and the registers at the pins, the tree read 216.3 ps after the tree stage and 370.9 ps at global
+  route (trial t1); the cell-by-cell reading put the drift on the weak delay cells, and with strong ones only the
+  tree read 276.4 ps at global route (trial t2). Trial t2's routed result is in the record.
+- ECO 2's room in the tree is open. Revision B adds its 20 new flops to one leaf of the configuration gate, whose
+  old sinks then arrive 110 ps later (run r7). Trial t4 gave revision A a spare leaf beside each copy's registers
+  (the input register's threshold field at the west pins, the magnitude register at the east edge), fed from the
+  configuration gate. The shadow copy's leaf lies 1.8 mm from the gate, and its feed came out either too slow in
+  slew (one buffer: 0.61 ns at ss) or late (two buffers: 0.11 ns after the tree's target; four: 0.6 ns). Not
+  adopted, and ECO 2 still takes the nearest scale register's leaf. ECO 2 was not run on main's flow.
+- ECO 1's margin on main's flow is not known: ECO 1 was not run on the new layout, and the placement of the
+  clamp's cells on its worst path (+0.031 ns in run r9) was not reworked.
+- Main's tree stage repeats at the flow's fixed thread count (8) with the machine loaded, and global route gives
+  the same DEF and route guides (its two database files differ in content that those don't hold, not traced). At one thread, detailed
+  placement's last mirroring pass turns one flop the other way; the tree is the same.
 - ECO 2's first round buffers the threshold's wires across the block on placement estimates (89 buffers in
   run r8); the later rounds on extracted wires found little to repair, so some of those buffers may be more than
   the routed wires need. Not reworked, since the cell goal and sign-off pass.
@@ -140,7 +155,11 @@ revision's final layout; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), `ma
 `make signoff-eco1` and `make signoff-eco2` (one revision each, about 55 minutes), `make loop-length`,
 `make handoff` (every revision's views in `build/*/handoff`, 6 to 8 minutes each after the layouts), and
 `tests/run_bench.sh` for the testbench alone. `scripts/eco_slack.tcl`, `scripts/model_compare.py` and
-`scripts/signoff_excerpt.sh` give the figures of the ECO records and the excerpts in `runs/`. `signoff run
+`scripts/signoff_excerpt.sh` give the figures of the ECO records and the excerpts in `runs/`; the excerpts include
+the worst path of each kind from `scripts/path_groups.tcl`. `scripts/clock_report.tcl` (with `GLOBAL_ROUTING=1`
+on a global-route database) gives skew, insertion and slack per corner, `scripts/clock_tree_power.py` the tree's
+cells and power from a sign-off run, and `make signoff` writes the host and tool versions to
+`build/dse/reports/host.txt` (`scripts/host_record.sh`). `signoff run
 signoff/NAME.toml --release --out DIR` applies the release bars to one revision's built files.
 `build/` may be a link to a cache folder. The case files in `tests/cases/` are written by
 `tests/make_cases.py`.
