@@ -148,4 +148,32 @@ Results of trial t2
 Trial t2 continued from its global route with the flow's own scripts in order (``flow/route.tcl``, the two ECO
 rounds of ``flow/extract.tcl`` and ``flow/eco.tcl`` with the post-route skew step, ``flow/final.tcl``,
 ``flow/gds.py``), then ``signoff run signoff/dse.toml`` and the project's own checks on revision A. The ECOs were
-not run. Detailed routing ended with no violation; the figures of the later stages are added here as they come.
+not run. Detailed routing ended with no violation and no antenna violation.
+
+The routed tree read quite differently from its global-route estimate: on the ECO's first extraction (the kit's
+maximum-RC rules at ss) every sink arrived earlier, by 78 to 336 ps (mean 162 ps), and the skew at ss was
+418.4 ps. The most moved were the north-west quadrant's warp and read-data registers and its pre macro's clk1.
+The post-route skew step then added 142 delay cells (run r9: 215) and made 106 tree drivers smaller; on the next
+round's extraction the skew at ss read 257.5 ps, the earliest sinks being ``quad[1].u_pre``'s clk0 and the input
+register at the west pins, the latest the tile writer's write address registers. Setup at ss on the extractions
+was +0.320 ns before the ECO and +0.233 ns after its first round, hold at ff -0.020 ns before the ECO and
++0.026 ns after it, before the second round's repair: the CORDIC path that failed at global route was not among
+the failing paths once routed.
+
+``scripts/clock_report.tcl`` on the final database with the flow's nominal extraction, each corner in a session
+of its own (the same figures as one session of three corners), against run r9's revision A:
+
+==============  ==============================  ==============================  ==============================
+Revision A      ss: insertion, skew             tt: insertion, skew             ff: insertion, skew
+==============  ==============================  ==============================  ==============================
+run r9          3.645 to 3.927 ns, 282.0 ps     2.048 to 2.271 ns, 222.8 ps     1.385 to 1.580 ns, 194.8 ps
+trial t2        3.565 to 3.840 ns, 275.5 ps     1.987 to 2.167 ns, 179.9 ps     1.336 to 1.471 ns, 135.1 ps
+==============  ==============================  ==============================  ==============================
+
+The skew at ss still misses the specification's 250 ps; at tt and ff it fell by 43 and 60 ps, and the insertion
+by about 80 ps at ss.
+
+.. image:: t2_route.png
+
+Trial t2's routed revision A (``flow/image.tcl``): the input register's column at the west pins, whose outputs
+run east along the band, and the output register at the east pins.

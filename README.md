@@ -107,7 +107,9 @@ Open:
   although sign-off passes. Towards release 1.1 (record `runs/t1_t4_tree_trials.rst`): with the tree's nets timed
   as clock nets and the registers at the pins, the tree read 216.3 ps after the tree stage and 370.9 ps at global
   route (trial t1); the cell-by-cell reading put the drift on the weak delay cells, and with strong ones only the
-  tree read 276.4 ps at global route (trial t2). Trial t2's routed result is in the record.
+  tree read 276.4 ps at global route (trial t2). Routed, with the post-route skew step (142 delay cells against
+  run r9's 215), trial t2's revision A reads 275.5 ps at ss, 179.9 ps at tt and 135.1 ps at ff (run r9: 282.0,
+  222.8 and 194.8 ps): still a miss at ss.
 - ECO 2's room in the tree is open. Revision B adds its 20 new flops to one leaf of the configuration gate, whose
   old sinks then arrive 110 ps later (run r7). Trial t4 gave revision A a spare leaf beside each copy's registers
   (the input register's threshold field at the west pins, the magnitude register at the east edge), fed from the
