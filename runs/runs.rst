@@ -84,4 +84,6 @@ Trials t1, t2 and t4 follow release 1.0 (record ``t1_t4_tree_trials.rst``). Thei
 ``scripts/clock_report.tcl`` in a session of one corner each, setup at ss and hold at ff, with the global routes'
 parasitics. Trial t1 is ``make route_global`` of 84b2d18's flow from run r9's synthesized netlist; t2 and t4 are
 the tree stage and global route on t1's placement, t4 with a spare-leaf change to ``flow/cts.tcl`` that was not
-committed. Trial t2 was then routed; see its record.
+committed. Trial t2 was then routed and its revision A signed off (SIGNOFF PASS, 29 passed, setup +0.306 ns,
+hold +0.058 ns, 275.5 ps of skew at ss), and ECO 1's stage was run on it without a sign-off; see its record and
+the excerpt ``t2_revA_signoff.txt``.

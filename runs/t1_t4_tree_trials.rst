@@ -173,7 +173,43 @@ trial t2        3.565 to 3.840 ns, 275.5 ps     1.987 to 2.167 ns, 179.9 ps     
 The skew at ss still misses the specification's 250 ps; at tt and ff it fell by 43 and 60 ps, and the insertion
 by about 80 ps at ss.
 
+Sign-off of trial t2's revision A (``signoff run signoff/dse.toml --record`` in t2's folder, with the locked
+limits beside it): **SIGNOFF PASS, 29 passed** (not applicable: frozen, rebuilt, levels, faults, record), setup
++0.306 ns at ss and hold +0.058 ns at ff (run r9: +0.310 and +0.051), 108.14 mW. The own checks: scan shift, X
+check and floorplan check pass; the clock report fails on the skew at ss (275.5 ps). This sign-off's figures were
+written to t2's own copy of ``runs/signoff.csv``, not to the project's.
+
+``scripts/path_groups.tcl`` on that sign-off's layout and parasitics, func mode (run r9's revision A in
+brackets): setup at ss, register to register +0.342 ns (+0.756), data input to register +3.999 ns (+2.501),
+SRAM to register +1.581 ns (+2.079), register to output +5.712 ns (+5.469), other inputs to register +0.306 ns
+(+0.310, scan enable); hold at ff, register to register +0.058 ns, data input to register +0.210 ns, register to
+SRAM +0.074 ns. The worst register-to-register path is now the CORDIC's (``u_phase.vector_y[33]`` to
+``iteration[1].x_in[15]``), the class that failed at global route.
+
+``scripts/clock_tree_power.py`` on sign-off's power table, against run r9's revision A:
+
+==========  =======  ============  =============  ==============  ===============  ==================
+Run         Buffers  Tree delays   Skew step      Clock gates     Tree cells       Tree power
+==========  =======  ============  =============  ==============  ===============  ==================
+r9          371      181           215            20              788              10.47 of 76.06 mW
+t2          372      168           142            20              703              10.31 of 76.14 mW
+==========  =======  ============  =============  ==============  ===============  ==================
+
 .. image:: t2_route.png
 
 Trial t2's routed revision A (``flow/image.tcl``): the input register's column at the west pins, whose outputs
 run east along the band, and the output register at the east pins.
+
+ECO 1 on trial t2's revision A
+------------------------------
+
+ECO 1's stage (``flow/eco_step_clamp.tcl``, then the timing rounds of ``flow/eco.tcl``) ran on t2's final
+database; its sign-off was not run. After the stage, on the second round's extraction, setup at ss was
+-0.656 ns (TNS -7.897 ns) from ``steer_step[12]`` to ``u_warp.quad[2].post_centre_address[0]``, the path class of
+run r9's +0.031 ns. The clamp's cells on it already sit within 30 um of ``steer_step[12]`` (x 2536 to 2569 um),
+and the path's length is the old shift update's leg to the warp register 1.4 mm away. The clamp's share is its
+first gate, a nor3_1 of 0.956 ns driving 18 fF: a matter of its size, not its place, so the placement change that
+was considered for this path would not help. Round 2 brought the path to -0.088 ns on round 3's extraction, and
+round 3's repair (4 cells resized) ended at +0.028 ns by its own estimate, ending at
+``u_warp.quad[3].post_offset[0]``. ECO 1's final database, its extraction and its sign-off were not made, so the
+margin is that estimate: under 0.1 ns, as in run r9 (+0.031 ns at sign-off).

@@ -109,15 +109,19 @@ Open:
   route (trial t1); the cell-by-cell reading put the drift on the weak delay cells, and with strong ones only the
   tree read 276.4 ps at global route (trial t2). Routed, with the post-route skew step (142 delay cells against
   run r9's 215), trial t2's revision A reads 275.5 ps at ss, 179.9 ps at tt and 135.1 ps at ff (run r9: 282.0,
-  222.8 and 194.8 ps): still a miss at ss.
+  222.8 and 194.8 ps): still a miss at ss. That revision A gives SIGNOFF PASS (29 passed, setup +0.306 ns,
+  hold +0.058 ns) in a sign-off run of its own, with the input paths' worst setup slack up from +2.50 to
+  +4.00 ns and the core's register-to-register worst down from +0.76 to +0.34 ns (the CORDIC).
 - ECO 2's room in the tree is open. Revision B adds its 20 new flops to one leaf of the configuration gate, whose
   old sinks then arrive 110 ps later (run r7). Trial t4 gave revision A a spare leaf beside each copy's registers
   (the input register's threshold field at the west pins, the magnitude register at the east edge), fed from the
   configuration gate. The shadow copy's leaf lies 1.8 mm from the gate, and its feed came out either too slow in
   slew (one buffer: 0.61 ns at ss) or late (two buffers: 0.11 ns after the tree's target; four: 0.6 ns). Not
   adopted, and ECO 2 still takes the nearest scale register's leaf. ECO 2 was not run on main's flow.
-- ECO 1's margin on main's flow is not known: ECO 1 was not run on the new layout, and the placement of the
-  clamp's cells on its worst path (+0.031 ns in run r9) was not reworked.
+- ECO 1's margin stays under 0.1 ns: on trial t2's layout its stage and timing rounds ended at +0.028 ns by the
+  last round's own estimate (no final database or sign-off was made; run r9: +0.031 ns at sign-off). The clamp's
+  cells already sit on the path, within 30 um of `steer_step`; the slow part is its first gate's size (a nor3_1
+  of 0.96 ns), so moving them was not tried, and sizing it was not reworked either.
 - Main's tree stage repeats at the flow's fixed thread count (8) with the machine loaded, and global route gives
   the same DEF and route guides (its two database files differ in content that those don't hold, not traced). At one thread, detailed
   placement's last mirroring pass turns one flop the other way; the tree is the same.
