@@ -88,21 +88,28 @@ $(B)/8_route.odb: $(B)/8_route.md5
 # timing ECO on the routed database
 $(B)/9_eco.md5: $(B)/8_route.odb flow/extract.tcl flow/eco.tcl flow/clock_skew.tcl $(COMMON) FORCE
 	$(checksum)
-# Each round extracts the last round's database afresh. The first has the skew step and the timing repair, the
-# second only repairs, on the extraction of every cell, wire and diode that the first added, so that the last slew
-# and hold repair comes after the last antenna repair. One skew round: on run r3's routed database a second skew
-# round added a cell in front of 232 of 265 groups, each off its expected delay by up to 0.3 ns once routed, and
-# the register groups' spread grew from 441 to 523 ps at ss.
-ECO_ROUNDS := 2
+# Each round extracts the last round's database afresh. The first has the skew step and the timing repair, each
+# later one only repairs, on the extraction of every cell, wire and diode that the round before it added. The rounds
+# go on until one finds nothing to change, so that every repair is seen once routed and extracted: in run r10 the
+# second and last round added a clkbuf_1 repeater whose routed slew (0.834 ns at ss, against 0.75) no round read,
+# and revision A failed sign-off on it. A round that changes nothing neither routes nor adds diodes. The stage fails
+# if round ECO_MAX_ROUND still changes cells. One skew round: on run r3's routed database a second skew round added
+# a cell in front of 232 of 265 groups, each off its expected delay by up to 0.3 ns once routed, and the register
+# groups' spread grew from 441 to 523 ps at ss.
+ECO_MAX_ROUND := 5
 $(B)/9_eco.odb: $(B)/9_eco.md5
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	round=1; \
+	while true; do \
 	  ECO_ROUND=$$round $(OPENROAD) -exit -no_splash flow/extract.tcl > $(B)/logs/9_extract_$$round.log 2>&1 || \
 	    { tail -20 $(B)/logs/9_extract_$$round.log; exit 1; }; \
 	  ECO_ROUND=$$round $(OPENROAD) -exit -no_splash flow/eco.tcl > $(B)/logs/9_eco_$$round.log 2>&1 || \
 	    { tail -20 $(B)/logs/9_eco_$$round.log; exit 1; }; \
 	  head -4 $(B)/reports/eco_timing_$$round.txt; grep -E "^(skew|eco round|antenna)" $(B)/logs/9_eco_$$round.log; \
-	done
-	cp $(B)/9_eco_$(ECO_ROUNDS).odb $@
+	  if [ $$round -ge 2 ] && grep -q "^eco round $$round: 0 new or changed cells" $(B)/logs/9_eco_$$round.log; then break; fi; \
+	  if [ $$round -ge $(ECO_MAX_ROUND) ]; then echo "eco: round $$round still changed cells"; exit 1; fi; \
+	  round=$$((round + 1)); \
+	done; \
+	cp $(B)/9_eco_$$round.odb $@
 
 # final database, DEF, netlist, parasitics and GDS
 $(B)/final.md5: $(B)/9_eco.odb flow/final.tcl $(COMMON) FORCE

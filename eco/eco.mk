@@ -39,12 +39,12 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.md5
 	@grep -E "cells|Chip area" $$($(1)_DIR)/reports/synth_stat.txt | head -3
 
 # the change on the routed database
-# The change's own stage sizes the new cells on placement estimates, routes them and writes round 1. Rounds 2 and
-# 3 are the flow's timing rounds (flow/eco.tcl, no skew step), each on a fresh extraction of the last. Trials
-# on run r5's layout missed setup by 0.03 ns at the warp's address registers and slew by 0.03 ns at new diodes
-# after round 1 alone. On run r6's layout, ECO 1 after round 2 missed slew by 0.10 ns at one old gate, whose
-# load round 2 had resized and moved: the third round repairs what the second one's placement changed.
-ECO_LAST_ROUND := 3
+# The change's own stage sizes the new cells on placement estimates, routes them and writes round 1. From round 2
+# on, the flow's timing rounds (flow/eco.tcl, no skew step) repair on a fresh extraction of the last, until one
+# finds nothing to change (at most round ECO_MAX_ROUND, as for revision A in the Makefile). Trials on run r5's
+# layout missed setup by 0.03 ns at the warp's address registers and slew by 0.03 ns at new diodes after round 1
+# alone. On run r6's layout, ECO 1 after round 2 missed slew by 0.10 ns at one old gate, whose load round 2 had
+# resized and moved: a later round repairs what the one before it changed.
 $$($(1)_DIR)/9_eco_1.md5: $$($(1)_DIR)/1_synth.v $(2)/final.odb $(2)/reports/scan_chains.txt eco/$(1)/patch.v \
     $(3) flow/eco_netlist.tcl $$(COMMON) FORCE
 	$$(checksum)
@@ -57,14 +57,18 @@ $$($(1)_DIR)/reports/scan_chains.txt: $$($(1)_DIR)/9_eco_1.odb ;
 $$($(1)_DIR)/9_eco.md5: $$($(1)_DIR)/9_eco_1.odb flow/extract.tcl flow/eco.tcl eco/eco.mk $$(COMMON) FORCE
 	$$(checksum)
 $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.md5
-	for round in $$$$(seq 2 $$(ECO_LAST_ROUND)); do \
+	round=2; \
+	while true; do \
 	  BUILD_DIR=$$($(1)_DIR) ECO_ROUND=$$$$round $$(OPENROAD) -exit -no_splash flow/extract.tcl \
 	    > $$($(1)_DIR)/logs/9_extract_$$$$round.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/9_extract_$$$$round.log; exit 1; }; \
 	  BUILD_DIR=$$($(1)_DIR) ECO_ROUND=$$$$round $$(OPENROAD) -exit -no_splash flow/eco.tcl \
 	    > $$($(1)_DIR)/logs/9_eco_$$$$round.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/9_eco_$$$$round.log; exit 1; }; \
 	  head -4 $$($(1)_DIR)/reports/eco_timing_$$$$round.txt; grep -E "^(eco round|antenna)" $$($(1)_DIR)/logs/9_eco_$$$$round.log; \
-	done
-	cp $$($(1)_DIR)/9_eco_$$(ECO_LAST_ROUND).odb $$@
+	  if grep -q "^eco round $$$$round: 0 new or changed cells" $$($(1)_DIR)/logs/9_eco_$$$$round.log; then break; fi; \
+	  if [ $$$$round -ge $$(ECO_MAX_ROUND) ]; then echo "eco: round $$$$round still changed cells"; exit 1; fi; \
+	  round=$$$$((round + 1)); \
+	done; \
+	cp $$($(1)_DIR)/9_eco_$$$$round.odb $$@
 
 
 # final database, DEF, netlist, parasitics and GDS
