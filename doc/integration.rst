@@ -86,6 +86,22 @@ test_clk  tt      2136.4     2244.0      2359.1     222.8
 test_clk  ff      1443.4     1535.1      1638.2     194.8
 ========  ======  =========  ==========  =========  =========
 
+Release 1.1's release run r10 (commit 2682c19, record ``runs/r10_release.rst``) built another tree, with the
+registers of the ports at their pins, the tree's nets timed as clock nets and strong delay cells. Its revision A
+fails sign-off (two pins over the slew limit, see the README), so its views are not a release, but the tree gives
+the top an idea of what comes next (same report, revision A):
+
+========  ======  =========  ==========  =========  =========
+Clock     Corner  Min (ps)   Mean (ps)   Max (ps)   Skew (ps)
+========  ======  =========  ==========  =========  =========
+clk       ss      3574.8     3708.5      3840.2     265.4
+clk       tt      1989.3     2070.4      2178.0     188.7
+clk       ff      1337.8     1404.4      1487.9     150.1
+test_clk  ss      3748.4     3882.1      4013.9     265.4
+test_clk  tt      2080.7     2161.8      2269.4     188.7
+test_clk  ff      1398.1     1464.7      1548.2     150.1
+========  ======  =========  ==========  =========  =========
+
 The specification's skew target of 250 ps at ss is not met. Sign-off's clock check still passes, because it
 only holds the registers on port paths within 500 ps of the mean arrival (150 ps at ss in run r9).
 

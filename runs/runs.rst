@@ -51,6 +51,11 @@ t2     a2affe7  global route on t1's      -0.305    -3.318    +0.054    0       
 t4     a2affe7  global route on t1's      -0.311    -2.860    +0.056    0         n/a    as t1, 302 ps of
        + trial  placement, spare leaves                                                  clock skew at ss
                 for ECO 2 (not adopted)
+r10    2682c19  release run of release    +0.345    0         +0.053    0         clean  67,933 cells synthesized,
+                1.1: make signoff from an                                                44.21% utilization, 265 ps
+                empty folder (SIGNOFF                                                    of clock skew at ss
+                FAIL on revision A: slew;
+                PASS on ECO 1; revision B still running)
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 
 Run r2 took the RTL of eb3cccf with the first versions of the clock tree and routing scripts, which were not
@@ -61,7 +66,7 @@ Hold in run r4 is at ff; at tt it is +0.001 ns.
 Records: ``p2_trial_placement.rst``, ``p3_lane_pipeline.rst``, ``r2_first_route.rst``, ``r3_first_signoff.rst``,
 ``r4_make_signoff.rst``, ``r5_eco_rerun.rst``, ``c1_balanced_tree.rst``, ``c2_marked_clock_nets.rst``,
 ``r6_closure.rst``, ``eco1_step_clamp.rst``, ``eco2_low_correlation_hold.rst``, ``r8_release.rst``,
-``r9_release.rst``, ``t1_t4_tree_trials.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
+``r9_release.rst``, ``t1_t4_tree_trials.rst``, ``r10_release.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
 with global-route parasitics (their hold is at ff in the same session). Run r6 is ``make final`` from a clean
 clone of bffe4f7, then ``make signoff`` after a pull to 0d17426, which changed no input of a layout stage. Run
 r7 is the release run in the same clone: ``make signoff`` after a pull to 01fd703 signed off revision A again,
@@ -87,3 +92,9 @@ the tree stage and global route on t1's placement, t4 with a spare-leaf change t
 committed. Trial t2 was then routed and its revision A signed off (SIGNOFF PASS, 29 passed, setup +0.306 ns,
 hold +0.058 ns, 275.5 ps of skew at ss), and ECO 1's stage was run on it without a sign-off; see its record and
 the excerpt ``t2_revA_signoff.txt``.
+
+Run r10 is the release run of release 1.1: ``make signoff SIGNOFF_ARGS=--record`` and then ``make handoff`` in a
+fresh clone of 2682c19 with an empty build folder, neither stopped nor restarted (record ``r10_release.rst``).
+Its row gives revision A's figures (sign-off's setup and hold, which do not count the slew miss). ECO 1:
+SIGNOFF PASS, 30 passed, setup +0.039 ns, hold +0.053 ns, 205 cells by sign-off's count. Revision B: its sign-off had not finished when this record was committed. Trials nm (the tree stage without its last mirroring pass) and a3 (two more
+timing rounds on run r10's revision A) are described in the same record; neither was signed off.

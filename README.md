@@ -6,27 +6,30 @@ tile in eight SRAM macros (a 256x32 and a 512x32 per quadrant, double-buffered),
 complex lanes over three refinement passes that steer the axial shift through a scaled CORDIC, and gives the
 axial, lateral and elevational shifts with the correlation magnitude on a 64-bit result port.
 
+Release 1.1 is not made. Its release run r10 built commit 2682c19 from an empty folder with one `make signoff
+SIGNOFF_ARGS=--record`, neither stopped nor restarted (record `runs/r10_release.rst`): revision A gives SIGNOFF
+FAIL, on two pins over the slew limit at ss (0.834 ns against 0.75 ns, behind a repeater that the ECO stage's last
+timing round added and no round extracted); revision A with ECO 1 gives SIGNOFF PASS, and revision B a sign-off that had not finished when this was written. The
+clock skew at ss, the specification's 250 ps, is still missed: 265.4 ps in revision A, the best of all runs
+(282.0 ps in release 1.0). Main has moved on since: the ECO stages now repeat their timing rounds until one finds
+nothing to change (commit b735d9f), which repaired that repeater in trial a3; that change has not been signed off.
+
+The layout does not yet repeat on every host state. From the same commit, synthesis, floorplan, grid and
+placement repeat byte for byte, and detailed route repeated from the same global route; but the clock tree
+stage's last mirroring pass turns one flip-flop (`u_tile_writer.write_data[13]_reg`) one way on a quiet machine
+and the other way on a loaded one, and everything after it follows. OpenROAD's `optimize_mirroring` breaks ties
+between nets of equal length by their memory address (record `runs/r10_release.rst`, section Repeatability).
+
 Release 1.0 is commit f0ac635. The release run r9 built it from an empty folder with one `make signoff
 SIGNOFF_ARGS=--record`, neither stopped nor restarted, then `make handoff`, and its three revisions give SIGNOFF
 PASS: revision A, revision A with ECO 1 (the step clamp) and revision B (ECO 2, the low-correlation hold, on top
 of ECO 1). Inside the make, ECO 1's sign-off was killed by the out-of-memory killer, because sign-off runs
 started beside it had filled the memory; it was made again with `make signoff-eco1` after the make, which rebuilt
-nothing (record `runs/r9_release.rst`). `signoff run --release` passes on all three. One target of the
-specification is missed after more than three attempts: the clock skew at ss (282.0 ps against 250 ps in
-revision A, 281.5 ps with ECO 1, 387.4 ps in revision B; listed in `signoff/pending`), so the project's own
-clock report fails on all three revisions and `make signoff` ends with an error.
-
-A clean rebuild of release 1.0's commit does not give its own layout. Its clock tree stage broke a tie between two
-SRAM clock leaves by the order of memory addresses, so some runs built the tree of runs r4 and r6 and others that
-of runs r8 and r9 from the same placement; with the first tree, revision B's sign-off fails on its record
-(`eco_cells` 266 against the recorded 273). Release 1.0 itself is left as it was.
-
-Main has moved on towards release 1.1, and its flow has not been signed off in a full run yet. The tree stage now
-repeats (the tie goes by distance, then by name), the input and output registers sit at their pins as the
-specification's timing budgets plan, the clock tree's nets are timed as clock nets, and its delay cells all have a
-strong output. Trials t1 to t4 judged these changes at the tree stage and at global route (record
-`runs/t1_t4_tree_trials.rst`, section Results of trial t2 for the routed trial). Every figure in the tables
-below is release 1.0's, from run r9.
+nothing (record `runs/r9_release.rst`). `signoff run --release` passes on all three. A clean rebuild of release
+1.0's commit does not give its own layout: its clock tree stage broke a tie between two SRAM clock leaves by the
+order of memory addresses, and with the other tree revision B's sign-off fails on its record (`eco_cells` 266
+against the recorded 273). Release 1.0 itself is left as it was. The first table below gives release 1.0's
+figures, from run r9; the second gives run r10's.
 
 ![routed design, revision A of runs r8 and r9, whose layouts are the same](runs/r8_route.png)
 
@@ -67,6 +70,23 @@ and `runs/eco2_signoff.txt`, and all recorded figures in `runs/signoff.csv`. The
 | bench, coverage, mutants | pass | pass: 100%, mutants 28/30 and 19/20 | pass, same | pass, same |
 | final netlist against the synthesized one and the RTL | equal | equal | equal | equal |
 
+Run r10, the release run of release 1.1 (commit 2682c19; record `runs/r10_release.rst`, excerpts
+`runs/r10_revA_signoff.txt` and `runs/r10_eco1_signoff.txt`; revision B's sign-off had not finished when this
+was written). Rows not listed are as in the table above.
+
+| Target | Specification | Revision A | A with ECO 1 | Revision B |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | **FAIL**, 28 passed, failed: electrical | PASS, 30 passed | not finished at this commit |
+| clk | 12.5 ns at ss_100C_1v60 with OCV | +0.345 ns setup slack | +0.039 ns | not finished |
+| hold | not negative, both modes | +0.053 ns at ff (+0.104 tt, +0.216 ss) | +0.053 ns | not finished |
+| clock skew at ss | 250 ps | 265.4 ps: missed | 265.5 ps | not read yet |
+| clock-pin slew at tt | 150 ps | 141.9 ps | 141.9 ps | not finished |
+| slew limit | 0.75 ns (SDC) | **0.834 ns at two pins: missed** | worst 0.424 ns | not finished |
+| static IR drop | 3% per rail | 0.62% VPWR, 0.63% VGND at 108.1 mW | 0.62%, 0.63% at 108.2 mW | not finished |
+| ECO cells | at most 300 added, resized or moved | n/a | 205 (sign-off), 208 (own count: 172 added, 36 resized) | not finished |
+| standard cells | about 38,000 placed (estimate) | 67,933 synthesized, 0.453 mm2 after routing | 0.454 mm2 | not finished |
+| clock tree | (no target) | 700 cells, 10.32 of 76.15 mW (run r9: 788, 10.47) | 700 cells, 10.32 mW | not finished |
+
 ## Status
 
 RTL freeze is declared on run r3 (RTL of commit f5a9b3f), and revision A's RTL has not changed since. The ECOs
@@ -77,7 +97,7 @@ Closed:
 - The specification, the reference model (it takes the revision as an option), the full RTL, the self-checking
   testbench (eleven runs for revision A and twelve for each ECO revision, every run from random registers and
   SRAM words), constraints for both modes, and the whole flow from synthesis to the GDS with the own clock tree
-  and a two-round timing ECO stage on the routed database.
+  and a timing ECO stage on the routed database whose rounds go on until one finds nothing to change.
 - `tests/run_bench.sh` runs the cases on a gate netlist too, with its own stand-ins for the kit's flip-flop
   primitives, which Verilator would otherwise make blocking (`doc/verification.rst`, section Gate-level runs of
   the script). All 11 runs pass on revision A's final netlist of run r6, and fail with one gate changed, and all 12 on each
@@ -86,7 +106,7 @@ Closed:
 - ECO 1 (step clamp) and ECO 2 (low-correlation hold, revision B) on the routed database, each a scripted stage
   driven by make (`flow/eco_step_clamp.tcl`, `flow/eco_threshold_hold.tcl`, rules in `eco/eco.mk`): the change
   is synthesized on its own (`eco/eco*/patch.v`) and inserted at proved taps of the routed netlist, with every old
-  cell locked, then two timing rounds on fresh extractions. Each gives SIGNOFF PASS in runs r7, r8 and r9 on its configuration
+  cell locked, then timing rounds on fresh extractions (two in runs r7 to r10; until one changes nothing since commit b735d9f). Each gives SIGNOFF PASS in runs r7, r8 and r9 on its configuration
   (`signoff/dse_eco1.toml`, `signoff/dse_eco2.toml`), with the frozen outline, pins, pin order, clock tree and
   met5, and fewer than 300 cells added, resized or moved.
 - Release 1.0: run r9 made it with one `make signoff SIGNOFF_ARGS=--record` and `make handoff` from an empty
@@ -99,38 +119,47 @@ Closed:
 
 Open:
 
-- Clock skew at ss misses the specification's 250 ps: 282.0 ps for revision A, 281.5 ps for ECO 1 and
-  387.4 ps for revision B in runs r8 and r9 (328.9, 328.9 and 367.6 ps in run r7), after the tool's tree (run r2,
-  765 ps), the own tree on estimated wires (run r3, 762 ps), the own tree with a post-route skew step (runs r4 to
-  r6: 646, 364 and 329 ps) and a tree balanced where it is built (run c1, 385 ps at global route, not adopted).
-  Listed in `signoff/pending`; the project's clock report fails on it, so `make signoff` ends with an error
-  although sign-off passes. Towards release 1.1 (record `runs/t1_t4_tree_trials.rst`): with the tree's nets timed
-  as clock nets and the registers at the pins, the tree read 216.3 ps after the tree stage and 370.9 ps at global
-  route (trial t1); the cell-by-cell reading put the drift on the weak delay cells, and with strong ones only the
-  tree read 276.4 ps at global route (trial t2). Routed, with the post-route skew step (142 delay cells against
-  run r9's 215), trial t2's revision A reads 275.5 ps at ss, 179.9 ps at tt and 135.1 ps at ff (run r9: 282.0,
-  222.8 and 194.8 ps): still a miss at ss. That revision A gives SIGNOFF PASS (29 passed, setup +0.306 ns,
-  hold +0.058 ns) in a sign-off run of its own, with the input paths' worst setup slack up from +2.50 to
-  +4.00 ns and the core's register-to-register worst down from +0.76 to +0.34 ns (the CORDIC).
+- Release 1.1 is open: run r10 (commit 2682c19) gives SIGNOFF FAIL on revision A (slew, two pins at 0.834 ns
+  against 0.75 ns at ss), PASS, 30 passed on ECO 1 and not finished at this commit on revision B. The cause of revision A's miss: the ECO
+  stage's last timing round added a clkbuf_1 repeater on a 215 um net, and no round extracted it. The rounds now
+  go on until one finds nothing to change (commit b735d9f); trial a3, on a copy of run r10's revision A, made that
+  repeater a clkbuf_2 in its third round and changed nothing in its fourth. Revision A with that change has not
+  been signed off, and no release run of main has been made.
+- Clock skew at ss misses the specification's 250 ps: 265.4 ps for revision A in run r10 (265.5 ps with ECO 1,
+  not read yet in revision B), 282.0 ps in release 1.0 (runs r8 and r9; 281.5 ps for ECO 1 and 387.4 ps for
+  revision B). Attempts: the tool's tree (run r2, 765 ps), the own tree on estimated wires (run r3, 762 ps), the
+  own tree with a post-route skew step (runs r4 to r6: 646, 364 and 329 ps), a tree balanced where it is built
+  (run c1, 385 ps at global route, not adopted), and towards release 1.1 (record `runs/t1_t4_tree_trials.rst`):
+  the tree's nets timed as clock nets with the registers at the pins (trial t1, 370.9 ps at global route), delay
+  cells with a strong output only (trial t2, 276.4 ps at global route, 275.5 ps routed; run r10, 265.4 ps), and
+  spare leaves for revision B's flops (trial t4, not adopted). Listed in `signoff/pending`; the project's clock
+  report fails on it, so `make signoff` ends with an error. At tt and ff the skew fell from 222.8 and 194.8 ps
+  (run r9) to 188.7 and 150.1 ps (run r10). The post-route skew step is still needed: the routed tree arrived
+  78 to 336 ps earlier than its global-route estimate (trial t2), and run r10's step added 139 delay cells.
 - ECO 2's room in the tree is open. Revision B adds its 20 new flops to one leaf of the configuration gate, whose
   old sinks then arrive 110 ps later (run r7). Trial t4 gave revision A a spare leaf beside each copy's registers
   (the input register's threshold field at the west pins, the magnitude register at the east edge), fed from the
   configuration gate. The shadow copy's leaf lies 1.8 mm from the gate, and its feed came out either too slow in
   slew (one buffer: 0.61 ns at ss) or late (two buffers: 0.11 ns after the tree's target; four: 0.6 ns). Not
-  adopted, and ECO 2 still takes the nearest scale register's leaf. ECO 2 was not run on main's flow.
-- ECO 1's margin stays under 0.1 ns: on trial t2's layout its stage and timing rounds ended at +0.028 ns by the
-  last round's own estimate (no final database or sign-off was made; run r9: +0.031 ns at sign-off). The clamp's
-  cells already sit on the path, within 30 um of `steer_step`; the slow part is its first gate's size (a nor3_1
-  of 0.96 ns), so moving them was not tried, and sizing it was not reworked either.
-- Main's tree stage repeats at the flow's fixed thread count (8) with the machine loaded, and global route gives
-  the same DEF and route guides (its two database files differ in content that those don't hold, not traced). At one thread, detailed
-  placement's last mirroring pass turns one flop the other way; the tree is the same.
+  adopted, and ECO 2 still takes the nearest scale register's leaf. In run r10's revision B: its sign-off had not finished when this was written.
+- ECO 1's margin: under 0.1 ns again. Run r10's ECO 1 signs off at +0.039 ns of setup at ss (run r9: +0.031 ns; the rebuild of release 1.0: +0.164 ns). The clamp's cells already sit on the path, within 30 um of `steer_step` (trial
+  t2); the slow part is its first gate's size (a nor3_1 of 0.96 ns), so moving them was not tried, and sizing it
+  was not reworked either.
+- The clock tree stage is host-dependent through OpenROAD's `optimize_mirroring`, which takes nets of equal
+  length in the order of their memory addresses: on run r10's placement it gave one result on a quiet machine and
+  at one thread (run r10), another with the machine loaded at eight threads (trial t2, its repeat, and run r10's
+  loaded repeat), differing in one flip-flop's orientation; every later stage follows. OpenROAD's change "dpl:
+  make optimize_mirroring deterministic" adds the missing tie-break; the installed 26Q2 build behaves as before
+  it. Dropping the pass from the tree stage (trial nm) costs 1.7% of wire length and was not adopted. What moves:
+  trial t2 and run r10 are the two results, routed and signed off (record `runs/r10_release.rst`). Synthesis,
+  floorplan, grid and placement repeated byte for byte under load, and detailed route repeated from run r10's
+  global route; the ECO stages were not repeated. Global route's database files also differ in the numbering of
+  the antenna diode's pin-access patterns, not in anything that the DEF, the guides or the access points hold
+  (`scripts/db_compare.sh`).
 - ECO 2's first round buffers the threshold's wires across the block on placement estimates (89 buffers in
   run r8); the later rounds on extracted wires found little to repair, so some of those buffers may be more than
   the routed wires need. Not reworked, since the cell goal and sign-off pass.
-- The ECO revisions pass with small margins in runs r8 and r9: ECO 1's setup slack is +0.031 ns (+0.164 ns in run r7),
-  and revision B has 290 of 300 ECO cells by the own count and 144.7 ps of clock-pin slew at tt against 150 ps.
-  A rebuild with another clock tree (see above) moves these figures.
+- Margins in run r10: ECO 1's setup slack is +0.039 ns; revision A's clock-pin slew at tt is 141.9 ps against 150 ps. Revision B's figures were not in yet when this was written.
 - Surviving mutants (within the bars), in all three revisions: the CORDIC's clock-gate enable stuck on, a lane
   strobe register without reset, and a post macro's write select that differs in shift. No pin-level test can
   see them, and the reasons are in `doc/verification.rst`.
@@ -165,7 +194,8 @@ revision's final layout; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), `ma
 the worst path of each kind from `scripts/path_groups.tcl`. `scripts/clock_report.tcl` (with `GLOBAL_ROUTING=1`
 on a global-route database) gives skew, insertion and slack per corner, `scripts/clock_tree_power.py` the tree's
 cells and power from a sign-off run, and `make signoff` writes the host and tool versions to
-`build/dse/reports/host.txt` (`scripts/host_record.sh`). `signoff run
+`build/dse/reports/host.txt` (`scripts/host_record.sh`). `scripts/db_compare.sh` compares two databases of one stage
+(DEF, global-route guides, access points) for the repeatability records. `signoff run
 signoff/NAME.toml --release --out DIR` applies the release bars to one revision's built files.
 `build/` may be a link to a cache folder. The case files in `tests/cases/` are written by
 `tests/make_cases.py`.
