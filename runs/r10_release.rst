@@ -3,8 +3,9 @@ Run r10: release run of release 1.1
 
 Run r10 is ``make signoff SIGNOFF_ARGS=--record``, then ``make handoff``, in a fresh clone of commit 2682c19 with an
 empty build folder and the locked limits beside the clone, at the flow's pinned thread counts. One wrapper script
-ran the two commands one after the other; neither was stopped or restarted. ``make signoff`` ran from 00:27 to
-(still running at this commit; revision B's sign-off was the last step) UTC on 2026-12-27. Commit 2682c19 holds every flow change of trials t1 to t4 (record
+was to run the two commands one after the other; nothing was restarted, and the run was ended in revision B's
+sign-off (below), so ``make handoff`` did not run. ``make signoff`` started at 00:27 UTC on
+2026-12-27 and was ended in revision B's sign-off, unfinished, when the work had to land. Commit 2682c19 holds every flow change of trials t1 to t4 (record
 ``t1_t4_tree_trials.rst``): the tree stage's leaf choice by name and distance, the input and output registers held
 at their pins in global placement, the tree's nets timed as clock nets, delay cells with a strong output only. The
 RTL is revision A's frozen RTL and the two patched copies; the ECO patches are those of release 1.0.
@@ -31,12 +32,14 @@ The tool's own lines (``SIGNOFF PASS`` or ``SIGNOFF FAIL``, checks passed, check
   rebuilt, levels, faults, record``. The failed item: ``slew/func/ss_100C_1v60: 2 pins over; worst
   u_tile_writer.write_data[90]_reg/D 0.8345 ns (at most 0.75), wire16383/X 0.8344 ns`` (and the same in shift).
 * A with ECO 1: ``SIGNOFF PASS dse_eco1: 30 passed; not applicable: rebuilt, levels, faults, record``.
-* revision B: its sign-off had not finished when this record was committed.
+* revision B: no verdict. Its final database was built, and its sign-off was still running when the work had to
+  land; stopping ended it.
 
 The project's own checks on revision A and ECO 1: scan shift, X check and floorplan check pass, and ECO 1's
 cell count passes (208 cells added, resized or moved, at most 300); the clock report fails on both against the
-specification's 250 ps at ss (265.4 and 265.5 ps). Revision B's checks and ``make loop-length`` had not run when
-this record was committed. ``make signoff`` ends with an error in any case, on revision A's sign-off and the
+specification's 250 ps at ss (265.4 and 265.5 ps). On revision B's final database the own clock report reads 343.4 ps and the own cell count 296 (at most
+300);
+its other own checks and ``make loop-length`` did not run. ``make signoff`` ends with an error in any case, on revision A's sign-off and the
 clock report.
 
 Revision A's slew miss: the second and last timing round of revision A's ECO stage found one slew violation on its
@@ -98,12 +101,14 @@ ECO 1 and revision B:
 ==========================  ==================  ==================  ==================  ==================
 Figure                      ECO 1, run r9       ECO 1, run r10      B, run r9           B, run r10
 ==========================  ==================  ==================  ==================  ==================
-sign-off                    PASS, 30 passed     PASS, 30 passed     PASS, 30 passed     not finished
-setup at ss, hold at ff     +0.031, +0.051 ns   +0.039, +0.053 ns   +0.104, +0.059 ns   not finished
-skew at ss / tt / ff (ps)   281.5 / - / -       265.5 / 187.2 /     387.4 / - / -       not read
-                                                149.2
-ECO cells (sign-off, own)   178, 174            205, 208            273, 290            not finished
-clock-pin slew at tt        137.9 ps            141.9 ps            144.7 ps            not finished
+sign-off                    PASS, 30 passed     PASS, 30 passed     PASS, 30 passed     ended unfinished
+setup at ss, hold at ff     +0.031, +0.051 ns   +0.039, +0.053 ns   +0.104, +0.059 ns   -0.002, +0.062 ns
+                                                                                        (last round's
+                                                                                        estimate)
+skew at ss / tt / ff (ps)   281.5 / - / -       265.5 / 187.2 /     387.4 / - / -       343.4 / 156.3 /
+                                                149.2                                   128.6 (own)
+ECO cells (sign-off, own)   178, 174            205, 208            273, 290            -, 296
+clock-pin slew at tt        137.9 ps            141.9 ps            144.7 ps            not read
 ==========================  ==================  ==================  ==================  ==================
 
 The rebuild of release 1.0 gave ECO 1 +0.164 ns and +0.056 ns, 328.9 ps, 177 and 175 cells, and revision B
@@ -173,12 +178,13 @@ Files
 -----
 
 Excerpts of the three sign-offs (``scripts/signoff_excerpt.sh``, with the worst path of each kind):
-``r10_revA_signoff.txt``, ``r10_eco1_signoff.txt`` and ``r10_eco2_signoff.txt``; the recorded figures go to
-``signoff.csv`` (written by ``--record``) once revision B's sign-off has ended. ``r10_route.png`` is revision
+``r10_revA_signoff.txt`` and ``r10_eco1_signoff.txt`` (revision B's sign-off did not finish); ``--record`` wrote revision A's and ECO 1's
+figures into the release clone's copy of ``signoff.csv``, which was not committed: revision B's were never
+recorded, and a file of mixed runs would serve no comparison. ``signoff.csv`` keeps release 1.0's figures. ``r10_route.png`` is revision
 A's routed layout (``flow/image.tcl``).
 
 .. image:: r10_route.png
 
 Hand-off: ``make handoff-revision`` built revision A's and ECO 1's views (22 of the 33) while
-revision B was built and signed off; revision B's views and ``make handoff`` had not run when this record was
-committed, and ``r10_eco2_signoff.txt`` is not written yet.
+revision B was built and signed off; revision B's views and ``make handoff`` did not run, and there is no
+``r10_eco2_signoff.txt``.

@@ -55,7 +55,7 @@ r10    2682c19  release run of release    +0.345    0         +0.053    0       
                 1.1: make signoff from an                                                44.21% utilization, 265 ps
                 empty folder (SIGNOFF                                                    of clock skew at ss
                 FAIL on revision A: slew;
-                PASS on ECO 1; revision B still running)
+                PASS on ECO 1; revision B's sign-off ended unfinished)
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 
 Run r2 took the RTL of eb3cccf with the first versions of the clock tree and routing scripts, which were not
@@ -94,7 +94,8 @@ hold +0.058 ns, 275.5 ps of skew at ss), and ECO 1's stage was run on it without
 the excerpt ``t2_revA_signoff.txt``.
 
 Run r10 is the release run of release 1.1: ``make signoff SIGNOFF_ARGS=--record`` and then ``make handoff`` in a
-fresh clone of 2682c19 with an empty build folder, neither stopped nor restarted (record ``r10_release.rst``).
+fresh clone of 2682c19 with an empty build folder, not restarted, and ended unfinished in revision B's sign-off
+(record ``r10_release.rst``).
 Its row gives revision A's figures (sign-off's setup and hold, which do not count the slew miss). ECO 1:
-SIGNOFF PASS, 30 passed, setup +0.039 ns, hold +0.053 ns, 205 cells by sign-off's count. Revision B: its sign-off had not finished when this record was committed. Trials nm (the tree stage without its last mirroring pass) and a3 (two more
+SIGNOFF PASS, 30 passed, setup +0.039 ns, hold +0.053 ns, 205 cells by sign-off's count. Revision B: its sign-off was ended unfinished. Trials nm (the tree stage without its last mirroring pass) and a3 (two more
 timing rounds on run r10's revision A) are described in the same record; neither was signed off.

@@ -7,9 +7,9 @@ complex lanes over three refinement passes that steer the axial shift through a 
 axial, lateral and elevational shifts with the correlation magnitude on a 64-bit result port.
 
 Release 1.1 is not made. Its release run r10 built commit 2682c19 from an empty folder with one `make signoff
-SIGNOFF_ARGS=--record`, neither stopped nor restarted (record `runs/r10_release.rst`): revision A gives SIGNOFF
+SIGNOFF_ARGS=--record`, not restarted and ended unfinished in revision B's sign-off (record `runs/r10_release.rst`): revision A gives SIGNOFF
 FAIL, on two pins over the slew limit at ss (0.834 ns against 0.75 ns, behind a repeater that the ECO stage's last
-timing round added and no round extracted); revision A with ECO 1 gives SIGNOFF PASS, and revision B a sign-off that had not finished when this was written. The
+timing round added and no round extracted); revision A with ECO 1 gives SIGNOFF PASS, and revision B was built but its sign-off did not finish: the run was ended during it, when the work had to land. The
 clock skew at ss, the specification's 250 ps, is still missed: 265.4 ps in revision A, the best of all runs
 (282.0 ps in release 1.0). Main has moved on since: the ECO stages now repeat their timing rounds until one finds
 nothing to change (commit b735d9f), which repaired that repeater in trial a3; that change has not been signed off.
@@ -71,21 +71,21 @@ and `runs/eco2_signoff.txt`, and all recorded figures in `runs/signoff.csv`. The
 | final netlist against the synthesized one and the RTL | equal | equal | equal | equal |
 
 Run r10, the release run of release 1.1 (commit 2682c19; record `runs/r10_release.rst`, excerpts
-`runs/r10_revA_signoff.txt` and `runs/r10_eco1_signoff.txt`; revision B's sign-off had not finished when this
-was written). Rows not listed are as in the table above.
+`runs/r10_revA_signoff.txt` and `runs/r10_eco1_signoff.txt`; revision B's sign-off did not finish, and its column
+gives the project's own figures on its final database and its last ECO round's estimate). Rows not listed are as in the table above.
 
 | Target | Specification | Revision A | A with ECO 1 | Revision B |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | **FAIL**, 28 passed, failed: electrical | PASS, 30 passed | not finished at this commit |
-| clk | 12.5 ns at ss_100C_1v60 with OCV | +0.345 ns setup slack | +0.039 ns | not finished |
-| hold | not negative, both modes | +0.053 ns at ff (+0.104 tt, +0.216 ss) | +0.053 ns | not finished |
-| clock skew at ss | 250 ps | 265.4 ps: missed | 265.5 ps | not read yet |
-| clock-pin slew at tt | 150 ps | 141.9 ps | 141.9 ps | not finished |
-| slew limit | 0.75 ns (SDC) | **0.834 ns at two pins: missed** | worst 0.424 ns | not finished |
-| static IR drop | 3% per rail | 0.62% VPWR, 0.63% VGND at 108.1 mW | 0.62%, 0.63% at 108.2 mW | not finished |
-| ECO cells | at most 300 added, resized or moved | n/a | 205 (sign-off), 208 (own count: 172 added, 36 resized) | not finished |
-| standard cells | about 38,000 placed (estimate) | 67,933 synthesized, 0.453 mm2 after routing | 0.454 mm2 | not finished |
-| clock tree | (no target) | 700 cells, 10.32 of 76.15 mW (run r9: 788, 10.47) | 700 cells, 10.32 mW | not finished |
+| sign-off | SIGNOFF PASS | **FAIL**, 28 passed, failed: electrical | PASS, 30 passed | no verdict: sign-off ended unfinished |
+| clk | 12.5 ns at ss_100C_1v60 with OCV | +0.345 ns setup slack | +0.039 ns | -0.002 ns by its last ECO round's estimate, not signed off |
+| hold | not negative, both modes | +0.053 ns at ff (+0.104 tt, +0.216 ss) | +0.053 ns | +0.062 ns by the same estimate |
+| clock skew at ss | 250 ps | 265.4 ps: missed | 265.5 ps: missed | 343.4 ps (own report, not signed off): missed |
+| clock-pin slew at tt | 150 ps | 141.9 ps | 141.9 ps | not read |
+| slew limit | 0.75 ns (SDC) | **0.834 ns at two pins: missed** | worst 0.424 ns | not read |
+| static IR drop | 3% per rail | 0.62% VPWR, 0.63% VGND at 108.1 mW | 0.62%, 0.63% at 108.2 mW | not read |
+| ECO cells | at most 300 added, resized or moved | n/a | 205 (sign-off), 208 (own count: 172 added, 36 resized) | 296 by the own count (267 added, 29 resized) |
+| standard cells | about 38,000 placed (estimate) | 67,933 synthesized, 0.453 mm2 after routing | 0.454 mm2 | not read |
+| clock tree | (no target) | 700 cells, 10.32 of 76.15 mW (run r9: 788, 10.47) | 700 cells, 10.32 mW | not read |
 
 ## Status
 
@@ -120,13 +120,13 @@ Closed:
 Open:
 
 - Release 1.1 is open: run r10 (commit 2682c19) gives SIGNOFF FAIL on revision A (slew, two pins at 0.834 ns
-  against 0.75 ns at ss), PASS, 30 passed on ECO 1 and not finished at this commit on revision B. The cause of revision A's miss: the ECO
+  against 0.75 ns at ss), PASS, 30 passed on ECO 1 and no verdict on revision B (its sign-off was ended unfinished). The cause of revision A's miss: the ECO
   stage's last timing round added a clkbuf_1 repeater on a 215 um net, and no round extracted it. The rounds now
   go on until one finds nothing to change (commit b735d9f); trial a3, on a copy of run r10's revision A, made that
   repeater a clkbuf_2 in its third round and changed nothing in its fourth. Revision A with that change has not
   been signed off, and no release run of main has been made.
 - Clock skew at ss misses the specification's 250 ps: 265.4 ps for revision A in run r10 (265.5 ps with ECO 1,
-  not read yet in revision B), 282.0 ps in release 1.0 (runs r8 and r9; 281.5 ps for ECO 1 and 387.4 ps for
+  343.4 ps in revision B), 282.0 ps in release 1.0 (runs r8 and r9; 281.5 ps for ECO 1 and 387.4 ps for
   revision B). Attempts: the tool's tree (run r2, 765 ps), the own tree on estimated wires (run r3, 762 ps), the
   own tree with a post-route skew step (runs r4 to r6: 646, 364 and 329 ps), a tree balanced where it is built
   (run c1, 385 ps at global route, not adopted), and towards release 1.1 (record `runs/t1_t4_tree_trials.rst`):
@@ -141,7 +141,7 @@ Open:
   (the input register's threshold field at the west pins, the magnitude register at the east edge), fed from the
   configuration gate. The shadow copy's leaf lies 1.8 mm from the gate, and its feed came out either too slow in
   slew (one buffer: 0.61 ns at ss) or late (two buffers: 0.11 ns after the tree's target; four: 0.6 ns). Not
-  adopted, and ECO 2 still takes the nearest scale register's leaf. In run r10's revision B: its sign-off had not finished when this was written.
+  adopted, and ECO 2 still takes the nearest scale register's leaf. In run r10's revision B (not signed off): 343.4 ps of skew at ss and 296 ECO cells by the own count.
 - ECO 1's margin: under 0.1 ns again. Run r10's ECO 1 signs off at +0.039 ns of setup at ss (run r9: +0.031 ns; the rebuild of release 1.0: +0.164 ns). The clamp's cells already sit on the path, within 30 um of `steer_step` (trial
   t2); the slow part is its first gate's size (a nor3_1 of 0.96 ns), so moving them was not tried, and sizing it
   was not reworked either.
@@ -159,7 +159,7 @@ Open:
 - ECO 2's first round buffers the threshold's wires across the block on placement estimates (89 buffers in
   run r8); the later rounds on extracted wires found little to repair, so some of those buffers may be more than
   the routed wires need. Not reworked, since the cell goal and sign-off pass.
-- Margins in run r10: ECO 1's setup slack is +0.039 ns; revision A's clock-pin slew at tt is 141.9 ps against 150 ps. Revision B's figures were not in yet when this was written.
+- Margins in run r10: ECO 1's setup slack is +0.039 ns; revision A's clock-pin slew at tt is 141.9 ps against 150 ps. Revision B was not signed off (its sign-off was ended unfinished); by the own checks 296 ECO cells of 300.
 - Surviving mutants (within the bars), in all three revisions: the CORDIC's clock-gate enable stuck on, a lane
   strobe register without reset, and a post macro's write select that differs in shift. No pin-level test can
   see them, and the reasons are in `doc/verification.rst`.
