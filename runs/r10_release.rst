@@ -90,7 +90,7 @@ tree power, of all logic      10.47 of 76.06 mW   not read            10.31 of 7
 power, wire length            108.06 mW, 2.101 m  not read            108.14 mW, 2.075 m  108.15 mW, 2.074 m
 ============================  ==================  ==================  ==================  ==================
 
-The rebuild's figures are those that its own issue records; the rest was not read. Trial t2's clock-pin slew was
+The rebuild's figures are those that were written down when it was made; the rest was not read. Trial t2's clock-pin slew was
 not read. The path kinds (``scripts/path_groups.tcl``, func): run r10's register-to-register worst setup at ss is
 +0.366 ns (the CORDIC, ``u_phase.vector_y[33]`` to ``iteration[1].x_in[15]``; run r9 +0.756, trial t2 +0.342),
 data input to register +4.010 ns (run r9 +2.501), register to output +5.737 ns; hold at ff register to register
