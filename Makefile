@@ -63,13 +63,13 @@ $(B)/4_place_global.md5: $(B)/3_pdn.odb flow/place_global.tcl flow/scan_chains.t
 $(B)/4_place_global.odb: $(B)/4_place_global.md5
 	$(OPENROAD) -exit -no_splash flow/place_global.tcl > $(B)/logs/4_place_global.log 2>&1 || (tail -20 $(B)/logs/4_place_global.log; false)
 
-$(B)/5_place.md5: $(B)/4_place_global.odb flow/place.tcl $(COMMON) constraints/shift.sdc FORCE
+$(B)/5_place.md5: $(B)/4_place_global.odb flow/place.tcl flow/mirror.tcl $(COMMON) constraints/shift.sdc FORCE
 	$(checksum)
 $(B)/5_place.odb: $(B)/5_place.md5
 	$(OPENROAD) -exit -no_splash flow/place.tcl > $(B)/logs/5_place.log 2>&1 || (tail -20 $(B)/logs/5_place.log; false)
 
 # clock tree and routing
-$(B)/6_cts.md5: $(B)/5_place.odb flow/cts.tcl $(COMMON) FORCE
+$(B)/6_cts.md5: $(B)/5_place.odb flow/cts.tcl flow/mirror.tcl $(COMMON) FORCE
 	$(checksum)
 $(B)/6_cts.odb: $(B)/6_cts.md5
 	$(OPENROAD) -exit -no_splash flow/cts.tcl > $(B)/logs/6_cts.log 2>&1 || (tail -20 $(B)/logs/6_cts.log; false)

@@ -1,6 +1,7 @@
 # Clock tree from the south clock pins, then setup and hold repair on the built tree
 set stage_input $::env(BUILD_DIR)/5_place.odb
 source flow/open.tcl
+source flow/mirror.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use [concat $dont_use_cells $repair_dont_use]
@@ -498,7 +499,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 detailed_placement
-optimize_mirroring
+# cells mirrored where it shortens their nets, ties broken by net name (flow/mirror.tcl), in place of
+# optimize_mirroring, whose ties follow the heap's layout
+mirror_cells
 check_placement -verbose
 global_connect
 

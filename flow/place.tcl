@@ -1,6 +1,7 @@
 # Port buffers, electrical repair and detailed placement
 set stage_input $::env(BUILD_DIR)/4_place_global.odb
 source flow/open.tcl
+source flow/mirror.tcl
 set block [ord::get_db_block]
 set_dont_use [concat $dont_use_cells $repair_dont_use]
 
@@ -25,7 +26,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on either side.
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement
-optimize_mirroring
+# cells mirrored where it shortens their nets, ties broken by net name (flow/mirror.tcl), in place of
+# optimize_mirroring, whose ties follow the heap's layout
+mirror_cells
 check_placement -verbose
 global_connect
 
