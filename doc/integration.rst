@@ -86,21 +86,24 @@ test_clk  tt      2136.4     2244.0      2359.1     222.8
 test_clk  ff      1443.4     1535.1      1638.2     194.8
 ========  ======  =========  ==========  =========  =========
 
-Release 1.1's release run r10 (commit 2682c19, record ``runs/r10_release.rst``) built another tree, with the
-registers of the ports at their pins, the tree's nets timed as clock nets and strong delay cells. Its revision A
-fails sign-off (two pins over the slew limit, see the README), so its views are not a release, but the tree gives
-the top an idea of what comes next (same report, revision A):
+Release 1.1's release run r11 (commit c88c8e9, signed off at 6c880c4; record ``runs/r11_release.rst``) built
+another tree, with the registers of the ports at their pins, the tree's nets timed as clock nets and strong delay
+cells. Its revision A gives SIGNOFF PASS, but release 1.1 is not made (see the README), so its views are not a
+release; the tree gives the top an idea of what comes next (same report, revision A):
 
 ========  ======  =========  ==========  =========  =========
 Clock     Corner  Min (ps)   Mean (ps)   Max (ps)   Skew (ps)
 ========  ======  =========  ==========  =========  =========
-clk       ss      3574.8     3708.5      3840.2     265.4
-clk       tt      1989.3     2070.4      2178.0     188.7
-clk       ff      1337.8     1404.4      1487.9     150.1
-test_clk  ss      3748.4     3882.1      4013.9     265.4
-test_clk  tt      2080.7     2161.8      2269.4     188.7
-test_clk  ff      1398.1     1464.7      1548.2     150.1
+clk       ss      3564.9     3700.9      3840.4     275.5
+clk       tt      1986.7     2065.5      2166.6     179.9
+clk       ff      1336.1     1401.2      1471.2     135.1
+test_clk  ss      3738.6     3874.6      4014.1     275.5
+test_clk  tt      2078.1     2156.9      2258.0     179.9
+test_clk  ff      1396.4     1461.5      1531.5     135.1
 ========  ======  =========  ==========  =========  =========
+
+Run r10 (commit 2682c19) built the same flow with the other mirroring of one flip-flop and read 265.4, 188.7 and
+150.1 ps of skew at ss, tt and ff; its revision A failed sign-off on slew.
 
 The specification's skew target of 250 ps at ss is not met. Sign-off's clock check still passes, because it
 only holds the registers on port paths within 500 ps of the mean arrival (150 ps at ss in run r9).

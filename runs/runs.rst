@@ -34,14 +34,16 @@ r7     01fd703  release run: revision A   +0.315    0         +0.056    0       
                 ECO 1 and revision B
                 (SIGNOFF PASS on all
                 three)
-r8     4e167c1  release run: make signoff  +0.310    0         +0.051    0         clean  67,941 cells synthesized,
-                from an empty folder,                                                    44.21% utilization
-                resumed once (SIGNOFF
-                PASS on all three)
-r9     f0ac635  release run: make signoff  +0.310    0         +0.051    0         clean  as run r8 (same
-                from an empty folder,                                                    netlists and DEFs)
-                uninterrupted (SIGNOFF
-                PASS on all three)
+r8     4e167c1  release run: make         +0.310    0         +0.051    0         clean  67,941 cells synthesized,
+                signoff from an empty                                                    44.21% utilization
+                folder, resumed once
+                (SIGNOFF PASS on all
+                three)
+r9     f0ac635  release run: make         +0.310    0         +0.051    0         clean  as run r8 (same
+                signoff from an empty                                                    netlists and DEFs)
+                folder, uninterrupted
+                (SIGNOFF PASS on all
+                three)
 t1     84b2d18  global route: registers   +0.072    0         -0.015    0         n/a    0.385 mm2 cells at
                 at the pins, tree nets                                                   the floorplan, 371 ps
                 marked (not routed)                                                      of clock skew at ss
@@ -52,10 +54,23 @@ t4     a2affe7  global route on t1's      -0.311    -2.860    +0.056    0       
        + trial  placement, spare leaves                                                  clock skew at ss
                 for ECO 2 (not adopted)
 r10    2682c19  release run of release    +0.345    0         +0.053    0         clean  67,933 cells synthesized,
-                1.1: make signoff from an                                                44.21% utilization, 265 ps
-                empty folder (SIGNOFF                                                    of clock skew at ss
-                FAIL on revision A: slew;
-                PASS on ECO 1; revision B's sign-off ended unfinished)
+                1.1: make signoff from                                                   44.21% utilization, 265 ps
+                an empty folder (SIGNOFF                                                 of clock skew at ss
+                FAIL on revision A:
+                slew; PASS on ECO 1;
+                revision B's sign-off
+                ended unfinished)
+m1     c88c8e9  mirroring pass in a       n/a       n/a       n/a       n/a       n/a    the tool's results, byte
+                fixed order, on run                                                      for byte
+                r10's databases
+                (adopted)
+r11    c88c8e9  release run of release    +0.306    0         +0.058    0         clean  67,933 cells synthesized,
+       6c880c4  1.1: make signoff from                                                   44.21% utilization, 276 ps
+                an empty folder (SIGNOFF                                                 of clock skew at ss
+                PASS on revision A after
+                a stale pending row;
+                PASS on ECO 1; revision
+                B not built to the end)
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 
 Run r2 took the RTL of eb3cccf with the first versions of the clock tree and routing scripts, which were not
@@ -66,7 +81,7 @@ Hold in run r4 is at ff; at tt it is +0.001 ns.
 Records: ``p2_trial_placement.rst``, ``p3_lane_pipeline.rst``, ``r2_first_route.rst``, ``r3_first_signoff.rst``,
 ``r4_make_signoff.rst``, ``r5_eco_rerun.rst``, ``c1_balanced_tree.rst``, ``c2_marked_clock_nets.rst``,
 ``r6_closure.rst``, ``eco1_step_clamp.rst``, ``eco2_low_correlation_hold.rst``, ``r8_release.rst``,
-``r9_release.rst``, ``t1_t4_tree_trials.rst``, ``r10_release.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
+``r9_release.rst``, ``t1_t4_tree_trials.rst``, ``r10_release.rst``, ``r11_release.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
 with global-route parasitics (their hold is at ff in the same session). Run r6 is ``make final`` from a clean
 clone of bffe4f7, then ``make signoff`` after a pull to 0d17426, which changed no input of a layout stage. Run
 r7 is the release run in the same clone: ``make signoff`` after a pull to 01fd703 signed off revision A again,
@@ -99,3 +114,13 @@ fresh clone of 2682c19 with an empty build folder, not restarted, and ended unfi
 Its row gives revision A's figures (sign-off's setup and hold, which do not count the slew miss). ECO 1:
 SIGNOFF PASS, 30 passed, setup +0.039 ns, hold +0.053 ns, 205 cells by sign-off's count. Revision B: its sign-off was ended unfinished. Trials nm (the tree stage without its last mirroring pass) and a3 (two more
 timing rounds on run r10's revision A) are described in the same record; neither was signed off.
+
+Trial m1 ran ``flow/mirror.tcl`` and ``optimize_mirroring`` on the same databases of run r10, before the placement
+stage's and the tree stage's mirroring pass; both wrote equal databases, and the procedure replaced the tool's pass
+in commit c88c8e9 (record ``r11_release.rst``). Run r11 is the release run of that commit: ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder; revision A's sign-off was made again with
+``make signoff-dse`` after a pull to 6c880c4, which removed a stale row of ``signoff/pending`` and changed no input
+of a layout stage. Its row gives revision A's figures, which equal trial t2's: its databases through the ECO
+stage's second round are trial t2's byte for byte. ECO 1: SIGNOFF PASS, 30 passed, setup +0.044 ns,
+hold +0.058 ns, 201 cells by sign-off's count. Revision B was still in its ECO stage's timing rounds when the work
+had to land, and has no verdict.

@@ -1,0 +1,196 @@
+Run r11: release run of release 1.1, with the mirroring pass in a fixed order
+=============================================================================
+
+Run r11 is ``make signoff SIGNOFF_ARGS=--record``, to be followed by ``make handoff``, in a fresh clone of commit
+c88c8e9 with an empty build folder and the locked limits beside the clone, at the flow's pinned thread counts, from
+one wrapper script. ``make signoff`` started at 06:51 UTC on 2026-12-27. Commit c88c8e9 is run r10's flow (commit
+2682c19) with two changes: the ECO stages' timing rounds go on until one finds nothing to change (commit b735d9f),
+and the placement and tree stages mirror cells with ``flow/mirror.tcl`` in place of OpenROAD's
+``optimize_mirroring`` (commit c88c8e9, trial m1 below). The RTL is revision A's frozen RTL and the two patched
+copies; the ECO patches are those of release 1.0.
+
+Status when the work had to land (12:20 UTC): revision A SIGNOFF PASS (second sign-off, below), revision A with
+ECO 1 SIGNOFF PASS, revision B in its ECO stage's third timing round, so without a verdict; ``make signoff`` was
+still running and ``make handoff`` had not started. Stopping ends the run. What remains of run r11 is revision B's
+ECO stage, final layout and sign-off, ``make loop-length`` and ``make handoff``.
+
+Host (``build/dse/reports/host.txt``, written by ``make signoff``): Intel Xeon Processor @ 2.00GHz, 15 cores,
+47 GiB (46 available at the start), load 1.95 at the start; OpenROAD 26Q2, Yosys 0.69+post, signoff 1.6d,
+Verilator 5.046, Icarus Verilog 13.0, KLayout 0.30.8, Python 3.11.7.
+
+Beside it ran: nothing until its tree stage ended (07:21; load 1.0 to 1.6 during that stage). Then a clean-clone
+run of ``.ci/run`` (07:22 to 07:53, beside its global route), the loaded repeat of revision A in a second clean
+clone (07:47 to 10:39: synthesis to global route beside its detailed route, then detailed route and the ECO
+stage's rounds beside its ECO rounds and sign-offs; see Repeatability), the database comparisons of that section,
+the second sign-off of revision A (``make signoff-dse``, 10:41 to 11:38), ``make handoff-revision`` for
+revision A (11:33 to 11:41) and for ECO 1 (12:11 to 12:18) in the release clone once their sign-offs had ended, and the scripts that read its reports for this record. None of them writes a file that ``make signoff``
+reads, and none is a sign-off run. Memory had at least 23 GB available whenever it was read (once a minute).
+
+Revision A's first sign-off and the stale pending row
+------------------------------------------------------
+
+Revision A's ECO stage ran three timing rounds: the first (skew step and repair) changed 228 cells and added 10
+antenna diodes, the second changed 5 cells, the third changed nothing, and the stage ended there. Its sign-off
+inside ``make signoff`` gave ``SIGNOFF FAIL dse (not signed off): 28 passed; failed: electrical``, and the one
+failed item was ``pending/slew/*/ss_100C_1v60: nothing fails under the pending row
+dse:electrical:slew/*/ss_100C_1v60: remove the row``. That row had been written for run r10's slew miss, to be
+removed once a run passed; this run no longer had the miss, and the tool fails a row that nothing needs. Every
+other item of the electrical check passed. The row was removed (commit 6c880c4), the release clone was moved to
+that commit with ``git pull`` (it changes ``signoff/pending`` only, which no build stage reads), and once the
+make's own ``signoff-dse`` recipe had ended (10:41), ``make signoff-dse SIGNOFF_ARGS=--record`` ran in the same
+clone beside the rest of the make; it rebuilt nothing. The first report is kept in the build folder; the figures
+below are the second's. Run r9 set the precedent of a sign-off made again after the make.
+
+Results
+-------
+
+The tool's own lines:
+
+* revision A, inside the make: ``SIGNOFF FAIL dse (not signed off): 28 passed; failed: electrical; not
+  applicable: frozen, rebuilt, levels, faults, record`` (the stale pending row above);
+* revision A, again after the row's removal: ``SIGNOFF PASS dse: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record``;
+* A with ECO 1: ``SIGNOFF PASS dse_eco1: 30 passed; not applicable: rebuilt, levels, faults, record``;
+* revision B: no verdict; it was in its ECO stage when the work had to land.
+
+The project's own checks on revision A and ECO 1: scan shift (8 chains of 359 and 360 flops), X check and
+floorplan check pass, and ECO 1's cell count passes (207 cells: 175 added, 32 resized, none moved; at most 300);
+the clock report fails on both against the specification's 250 ps at ss (275.5 ps). ``make signoff`` would end
+with an error on the clock report in any case.
+
+ECO 1's ECO stage ran its first round (the change and its repair) and then timing rounds 2 to 5, which changed 19
+cells (and added one antenna diode), 5 cells, 1 cell and nothing. Round 5 is ``ECO_MAX_ROUND``: had it changed a
+cell, the stage would have failed. Revision B's stage changed 270 cells in its first round and 14 in its second.
+
+ECO 1's worst setup path is ``steer_step[6]_reg`` to ``u_warp.quad[0].post_offset[1]_reg`` at +0.044 ns (run r10:
++0.039 ns, ``steer_step[4]`` into quadrant 2), the step clamp's path, as in every run so far.
+
+Before and after
+----------------
+
+Run r9 is release 1.0's release run (commit f0ac635); run r10 is the first release run of release 1.1 (commit
+2682c19), whose tree stage gave the other orientation of one flip-flop; trial t2 is revision A of the flow of
+runs r10 and r11 with the tree that run r11 now builds every time. Run r11's databases of revision A through its
+ECO stage's second round are trial t2's byte for byte (``scripts/db_compare.sh``), and its third round changed
+nothing, so its revision A figures equal trial t2's. Skew and insertion are ``scripts/clock_report.tcl`` on each
+final database with the flow's nominal extraction, all three corners in one session, as ``make signoff`` runs it;
+setup, hold, slew and power are sign-off's.
+
+Revision A:
+
+============================  ==================  ==================  ==================  ==================
+Figure                        Run r9              Run r10             Trial t2            Run r11
+============================  ==================  ==================  ==================  ==================
+sign-off                      PASS, 29 passed     **FAIL**, 28        PASS, 29 passed     PASS, 29 passed
+                                                  passed, electrical                      (second sign-off)
+skew at ss, insertion (ns)    282.0 ps,           265.4 ps,           275.5 ps,           275.5 ps,
+                              3.645 to 3.927      3.575 to 3.840      3.565 to 3.840      3.565 to 3.840
+skew at tt, insertion (ns)    222.8 ps,           188.7 ps,           179.9 ps,           179.9 ps,
+                              2.048 to 2.271      1.989 to 2.178      1.987 to 2.167      1.987 to 2.167
+skew at ff, insertion (ns)    194.8 ps,           150.1 ps,           135.1 ps,           135.1 ps,
+                              1.385 to 1.580      1.338 to 1.488      1.336 to 1.471      1.336 to 1.471
+func setup ss / tt / ff (ns)  +0.310 / 3.018 /    +0.345 / 3.143 /    +0.306 / 3.124 /    +0.306 / 3.124 /
+                              4.282               4.145               4.137               4.136
+func hold ss / tt / ff (ns)   +0.205 / 0.119 /    +0.216 / 0.104 /    +0.227 / 0.112 /    +0.227 / 0.112 /
+                              0.051               0.053               0.058               0.058
+shift setup ss / tt / ff      15.640 / 17.617 /   15.722 / 17.676 /   15.752 / 17.693 /   15.752 / 17.693 /
+                              18.460              18.522              18.535              18.534
+shift hold ss / tt / ff       0.205 / 0.119 /     0.216 / 0.104 /     0.227 / 0.112 /     0.227 / 0.112 /
+                              0.051               0.053               0.058               0.058
+worst slew at ss              0.440 ns            0.834 ns (limit     not read            0.424 ns
+                                                  0.75)
+clock-pin slew at tt          137.9 ps            141.9 ps            not read            139.0 ps
+tree cells (buffers, delay    788 (371, 181,      700 (372, 168,      703 (372, 168,      703 (372, 168,
+cells, skew step, gates)      215, 20)            139, 20)            142, 20)            142, 20)
+tree power, of all logic      10.47 of 76.06 mW   10.32 of 76.15 mW   10.31 of 76.14 mW   10.31 of 76.14 mW
+power, wire length            108.06 mW, 2.101 m  108.15 mW, 2.074 m  108.14 mW, 2.075 m  108.14 mW, 2.075 m
+============================  ==================  ==================  ==================  ==================
+
+The path kinds (``scripts/path_groups.tcl``, func, run r11): register-to-register worst setup at ss +0.342 ns
+(``u_phase.vector_y[33]`` to ``iteration[1].x_in[15]``; run r10 +0.366), data input to register +3.999 ns,
+register to output +5.712 ns, SRAM to register +1.581 ns; the worst of all, +0.306 ns, is ``scan_en`` into a
+capture clock gate's test enable. Hold at ff: register to register +0.058 ns, register to SRAM +0.074 ns.
+
+ECO 1 and revision B:
+
+==========================  ==================  ==================  ==================  ==================
+Figure                      ECO 1, run r9       ECO 1, run r10      ECO 1, run r11      B, run r9
+==========================  ==================  ==================  ==================  ==================
+sign-off                    PASS, 30 passed     PASS, 30 passed     PASS, 30 passed     PASS, 30 passed
+setup at ss, hold at ff     +0.031, +0.051 ns   +0.039, +0.053 ns   +0.044, +0.058 ns   +0.104, +0.059 ns
+skew at ss / tt / ff (ps)   281.5 / - / -       265.5 / 187.2 /     275.5 / 179.9 /     387.4 / - / -
+                                                149.2               135.1
+ECO cells (sign-off, own)   178, 174            205, 208            201, 207            273, 290
+clock-pin slew at tt        137.9 ps            141.9 ps            139.0 ps            144.7 ps
+tree cells, tree power      not read            700, 10.32 mW       703, 10.31 mW       not read
+==========================  ==================  ==================  ==================  ==================
+
+Revision B of run r10 was built but not signed off (own: 343.4 ps of skew at ss, 296 ECO cells); revision B of
+run r11 was not built to the end. The rebuild of release 1.0 gave ECO 1 +0.164 ns and +0.056 ns, 328.9 ps, 177
+and 175 cells, and revision B +0.137 ns and +0.061 ns, 367.6 ps, 266 and 271 cells, with revision B's sign-off
+failing on its record.
+
+Repeatability
+-------------
+
+``scripts/db_compare.sh`` compared every database that run r11 wrote for revision A with the loaded repeat's: it
+writes each database's DEF, global-route guides and pins' access points as text, without database ids, compares
+those, then the files byte for byte. The repeat ran in a second clean clone of the same commit, from an empty build
+folder, with ``make build/dse/7_route_global.odb`` and then ``make build/dse/9_eco.odb``, at the flow's 8 threads,
+started when run r11's detailed route began. Its tree stage ran from 08:15 to 08:20 at a load of 9.1 to 10.1;
+run r11's ran from 07:17 to 07:21 at 1.0 to 1.6.
+
+==================  ====================================================  ===============================================
+Stage               Run r11 against its loaded repeat                     Run r11 against run r10 (``optimize_mirroring``)
+==================  ====================================================  ===============================================
+synthesis           netlist equal                                         (not compared)
+floorplan, grid     databases equal byte for byte                         (not compared)
+global placement    databases equal byte for byte                         (not compared)
+placement           databases equal byte for byte                         equal byte for byte to run r10's and to
+                                                                          run r10's loaded repeat's
+tree                databases equal byte for byte                         equal byte for byte to run r10's loaded
+                                                                          repeat's; differs from run r10's in one
+                                                                          flip-flop's orientation (2 DEF lines)
+global route        DEF, guides and access points equal; the files        equal to run r10's loaded repeat's in the same
+                    differ in 12,751 bytes (below)                        way (12,943 bytes of the files differ)
+detailed route      databases equal byte for byte                         (not compared)
+ECO rounds 1 to 3   databases equal byte for byte, each round             (not compared)
+ECO stage's result  databases equal byte for byte                         (not compared)
+==================  ====================================================  ===============================================
+
+The global route's files differ in the numbering of the antenna diode's pin-access patterns, as traced in run r10's
+record; the detailed route read both and wrote equal databases, so the numbering does not reach the layout. The
+ECO stages of ECO 1 and revision B were not repeated. The loaded repeat's machine load, sampled once a minute,
+ran from 5.2 to 18 (``make`` of both clones, their sign-offs and this record's comparisons).
+
+Trial m1: the mirroring pass in a fixed order
+---------------------------------------------
+
+``flow/mirror.tcl`` does what ``optimize_mirroring`` does (nets by half-perimeter length, longest first; each
+movable cell with a pin on the edge of a net's box is a candidate once; a candidate is mirrored about its vertical
+axis and kept so unless the length of its nets grows; nets with more than 100 pins are left out) and breaks ties
+between nets of equal length by the net's name. Trial m1 ran both on the same databases of run r10, each in its own
+session, one thread, with the machine quiet:
+
+* placement stage, run r10's legalized cells before the pass (the placement stage's script stopped there): both
+  mirrored 29,860 cells, from 1,826,085.4 to 1,795,860.0 um, and wrote databases equal byte for byte;
+* tree stage, run r10's legalized tree before its pass: both mirrored 30,119 cells, from 1,894,067.9 to
+  1,862,710.1 um, and wrote databases equal byte for byte; this is the result that the tool gave on a loaded
+  machine in run r10's loaded repeat and trial t2, so run r11's layout of revision A is trial t2's.
+
+The procedure takes about 25 seconds a pass in Tcl, against 2 for the tool. Run r11 and its repeat then showed
+the stage equal at two loads (above).
+
+Files
+-----
+
+Excerpts of the two sign-offs (``scripts/signoff_excerpt.sh``, with the worst path of each kind):
+``r11_revA_signoff.txt`` and ``r11_eco1_signoff.txt``. ``--record`` wrote revision A's and ECO 1's figures into the
+release clone's copy of ``signoff.csv``, which was not committed, since revision B's are missing; ``signoff.csv``
+keeps release 1.0's figures. ``r11_route.png`` is revision A's routed layout (``flow/image.tcl``); it is the same
+picture as ``t2_route.png``, since the layout is trial t2's.
+
+.. image:: r11_route.png
+
+Hand-off: ``make handoff-revision`` built revision A's 11 views and ECO 1's 11 (12:11 to 12:18); revision B's and ``make handoff``
+did not run.

@@ -6,19 +6,22 @@ tile in eight SRAM macros (a 256x32 and a 512x32 per quadrant, double-buffered),
 complex lanes over three refinement passes that steer the axial shift through a scaled CORDIC, and gives the
 axial, lateral and elevational shifts with the correlation magnitude on a 64-bit result port.
 
-Release 1.1 is not made. Its release run r10 built commit 2682c19 from an empty folder with one `make signoff
-SIGNOFF_ARGS=--record`, not restarted and ended unfinished in revision B's sign-off (record `runs/r10_release.rst`): revision A gives SIGNOFF
-FAIL, on two pins over the slew limit at ss (0.834 ns against 0.75 ns, behind a repeater that the ECO stage's last
-timing round added and no round extracted); revision A with ECO 1 gives SIGNOFF PASS, and revision B was built but its sign-off did not finish: the run was ended during it, when the work had to land. The
-clock skew at ss, the specification's 250 ps, is still missed: 265.4 ps in revision A, the best of all runs
-(282.0 ps in release 1.0). Main has moved on since: the ECO stages now repeat their timing rounds until one finds
-nothing to change (commit b735d9f), which repaired that repeater in trial a3; that change has not been signed off.
+Release 1.1 is not made. Its release run r11 built commit c88c8e9 from an empty folder with one `make signoff
+SIGNOFF_ARGS=--record` (record `runs/r11_release.rst`). Revision A gives SIGNOFF PASS, 29 passed: its first
+sign-off inside the make failed on one stale row of `signoff/pending` (a slew row for run r10's miss, which this
+run no longer had), and was made again with `make signoff-dse` once the row was removed (commit 6c880c4), which
+rebuilt nothing. Revision A with ECO 1 gives SIGNOFF PASS, 30 passed, at +0.044 ns of setup slack. Revision B was still being built when the work had to land (its ECO stage's timing
+rounds), so it has no verdict, and `make handoff` did not run. The clock skew at ss, the specification's 250 ps, is
+still missed: 275.5 ps in revision A (265.4 ps in run r10, the best of all runs; 282.0 ps in release 1.0).
 
-The layout does not yet repeat on every host state. From the same commit, synthesis, floorplan, grid and
-placement repeat byte for byte, and detailed route repeated from the same global route; but the clock tree
-stage's last mirroring pass turns one flip-flop (`u_tile_writer.write_data[13]_reg`) one way on a quiet machine
-and the other way on a loaded one, and everything after it follows. OpenROAD's `optimize_mirroring` breaks ties
-between nets of equal length by their memory address (record `runs/r10_release.rst`, section Repeatability).
+The layout now repeats from the same inputs on a quiet and on a loaded machine. The placement and tree stages
+mirror cells with `flow/mirror.tcl`, which does what OpenROAD's `optimize_mirroring` does but breaks ties between
+nets of equal length by name; the tool broke them by memory address, so the tree stage gave one flip-flop one
+orientation on a quiet machine and the other under load (run r10). Run r11 and a loaded repeat in a second clean
+clone gave equal databases, byte for byte, at every stage of revision A from synthesis to the ECO stage's result,
+but for the global route's file, whose DEF, guides and access points are equal and whose numbering of the antenna
+diode's pin-access patterns differs; the detailed route wrote equal databases from both. The ECO stages of ECO 1
+and revision B were not repeated.
 
 Release 1.0 is commit f0ac635. The release run r9 built it from an empty folder with one `make signoff
 SIGNOFF_ARGS=--record`, neither stopped nor restarted, then `make handoff`, and its three revisions give SIGNOFF
@@ -29,7 +32,7 @@ nothing (record `runs/r9_release.rst`). `signoff run --release` passes on all th
 1.0's commit does not give its own layout: its clock tree stage broke a tie between two SRAM clock leaves by the
 order of memory addresses, and with the other tree revision B's sign-off fails on its record (`eco_cells` 266
 against the recorded 273). Release 1.0 itself is left as it was. The first table below gives release 1.0's
-figures, from run r9; the second gives run r10's.
+figures, from run r9; the second gives run r11's.
 
 ![routed design, revision A of runs r8 and r9, whose layouts are the same](runs/r8_route.png)
 
@@ -70,22 +73,22 @@ and `runs/eco2_signoff.txt`, and all recorded figures in `runs/signoff.csv`. The
 | bench, coverage, mutants | pass | pass: 100%, mutants 28/30 and 19/20 | pass, same | pass, same |
 | final netlist against the synthesized one and the RTL | equal | equal | equal | equal |
 
-Run r10, the release run of release 1.1 (commit 2682c19; record `runs/r10_release.rst`, excerpts
-`runs/r10_revA_signoff.txt` and `runs/r10_eco1_signoff.txt`; revision B's sign-off did not finish, and its column
-gives the project's own figures on its final database and its last ECO round's estimate). Rows not listed are as in the table above.
+Run r11, the release run of release 1.1 (layout of commit c88c8e9, signed off at 6c880c4; record
+`runs/r11_release.rst`, excerpts `runs/r11_revA_signoff.txt` and `runs/r11_eco1_signoff.txt`). Revision B has no figures: it was not built
+to the end. Rows not listed are as in the table above.
 
 | Target | Specification | Revision A | A with ECO 1 | Revision B |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | **FAIL**, 28 passed, failed: electrical | PASS, 30 passed | no verdict: sign-off ended unfinished |
-| clk | 12.5 ns at ss_100C_1v60 with OCV | +0.345 ns setup slack | +0.039 ns | -0.002 ns by its last ECO round's estimate, not signed off |
-| hold | not negative, both modes | +0.053 ns at ff (+0.104 tt, +0.216 ss) | +0.053 ns | +0.062 ns by the same estimate |
-| clock skew at ss | 250 ps | 265.4 ps: missed | 265.5 ps: missed | 343.4 ps (own report, not signed off): missed |
-| clock-pin slew at tt | 150 ps | 141.9 ps | 141.9 ps | not read |
-| slew limit | 0.75 ns (SDC) | **0.834 ns at two pins: missed** | worst 0.424 ns | not read |
+| sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | no verdict: not built to the end |
+| clk | 12.5 ns at ss_100C_1v60 with OCV | +0.306 ns setup slack | +0.044 ns | not read |
+| hold | not negative, both modes | +0.058 ns at ff (+0.112 tt, +0.227 ss) | +0.058 ns | not read |
+| clock skew at ss | 250 ps | 275.5 ps: missed | 275.5 ps: missed | not read |
+| clock-pin slew at tt | 150 ps | 139.0 ps | 139.0 ps | not read |
+| slew limit | 0.75 ns (SDC) | worst 0.424 ns | worst 0.424 ns | not read |
 | static IR drop | 3% per rail | 0.62% VPWR, 0.63% VGND at 108.1 mW | 0.62%, 0.63% at 108.2 mW | not read |
-| ECO cells | at most 300 added, resized or moved | n/a | 205 (sign-off), 208 (own count: 172 added, 36 resized) | 296 by the own count (267 added, 29 resized) |
+| ECO cells | at most 300 added, resized or moved | n/a | 201 (sign-off), 207 (own count: 175 added, 32 resized) | not read |
 | standard cells | about 38,000 placed (estimate) | 67,933 synthesized, 0.453 mm2 after routing | 0.454 mm2 | not read |
-| clock tree | (no target) | 700 cells, 10.32 of 76.15 mW (run r9: 788, 10.47) | 700 cells, 10.32 mW | not read |
+| clock tree | (no target) | 703 cells, 10.31 of 76.14 mW (run r9: 788, 10.47) | 703 cells, 10.31 mW | not read |
 
 ## Status
 
@@ -109,6 +112,11 @@ Closed:
   cell locked, then timing rounds on fresh extractions (two in runs r7 to r10; until one changes nothing since commit b735d9f). Each gives SIGNOFF PASS in runs r7, r8 and r9 on its configuration
   (`signoff/dse_eco1.toml`, `signoff/dse_eco2.toml`), with the frozen outline, pins, pin order, clock tree and
   met5, and fewer than 300 cells added, resized or moved.
+- The layout repeats from the same inputs on a quiet and a loaded machine: `flow/mirror.tcl` replaces
+  OpenROAD's `optimize_mirroring`, whose ties between nets of equal length followed their memory addresses, and
+  gave the tool's own results on run r10's databases byte for byte (trial m1); run r11 and its loaded repeat wrote
+  equal databases from synthesis to revision A's ECO stage (record `runs/r11_release.rst`, section
+  Repeatability).
 - Release 1.0: run r9 made it with one `make signoff SIGNOFF_ARGS=--record` and `make handoff` from an empty
   folder at commit f0ac635 (`runs/r9_release.rst`), with ECO 1's sign-off made again after an
   out-of-memory kill inside the make. All three revisions give SIGNOFF PASS, `signoff run --release` passes on
@@ -119,47 +127,46 @@ Closed:
 
 Open:
 
-- Release 1.1 is open: run r10 (commit 2682c19) gives SIGNOFF FAIL on revision A (slew, two pins at 0.834 ns
-  against 0.75 ns at ss), PASS, 30 passed on ECO 1 and no verdict on revision B (its sign-off was ended unfinished). The cause of revision A's miss: the ECO
-  stage's last timing round added a clkbuf_1 repeater on a 215 um net, and no round extracted it. The rounds now
-  go on until one finds nothing to change (commit b735d9f); trial a3, on a copy of run r10's revision A, made that
-  repeater a clkbuf_2 in its third round and changed nothing in its fourth. Revision A with that change has not
-  been signed off, and no release run of main has been made.
-- Clock skew at ss misses the specification's 250 ps: 265.4 ps for revision A in run r10 (265.5 ps with ECO 1,
-  343.4 ps in revision B), 282.0 ps in release 1.0 (runs r8 and r9; 281.5 ps for ECO 1 and 387.4 ps for
-  revision B). Attempts: the tool's tree (run r2, 765 ps), the own tree on estimated wires (run r3, 762 ps), the
-  own tree with a post-route skew step (runs r4 to r6: 646, 364 and 329 ps), a tree balanced where it is built
-  (run c1, 385 ps at global route, not adopted), and towards release 1.1 (record `runs/t1_t4_tree_trials.rst`):
-  the tree's nets timed as clock nets with the registers at the pins (trial t1, 370.9 ps at global route), delay
-  cells with a strong output only (trial t2, 276.4 ps at global route, 275.5 ps routed; run r10, 265.4 ps), and
-  spare leaves for revision B's flops (trial t4, not adopted). Listed in `signoff/pending`; the project's clock
+- Release 1.1 is open. Run r11 (layout of commit c88c8e9) gives SIGNOFF PASS on revision A (after its first
+  sign-off failed on a stale pending row, above) and SIGNOFF PASS, 30 passed, on ECO 1; revision B was being built when the work
+  had to land, so it has no verdict and `make handoff` did not run (`make handoff-revision` built revision A's
+  views and ECO 1's). A release run takes longer than one working window: in run r11 revision A's final layout stood
+  at 3 h 01 min, ECO 1's at 4 h 20 min, and revision B's ECO stage (about 1 h 50 min) and sign-off (about 55 min)
+  come after that. Revision B's build and sign-off are what remain of run r11.
+- The ECO stages' rounds: ECO 1 in run r11 changed 19, 5 and 1 cells in rounds 2 to 4 and nothing in round 5,
+  which is `ECO_MAX_ROUND`; one more changing round would have failed the stage. Revision A needed three rounds.
+- Clock skew at ss misses the specification's 250 ps: 275.5 ps for revision A in run r11 (trial t2's layout),
+  265.4 ps in run r10 (the best of all runs; 265.5 ps with ECO 1, 343.4 ps in revision B by the own report),
+  282.0 ps in release 1.0 (runs r8 and r9; 281.5 ps for ECO 1 and 387.4 ps for revision B). Attempts: the tool's
+  tree (run r2, 765 ps), the own tree on estimated wires (run r3, 762 ps), the own tree with a post-route skew
+  step (runs r4 to r6: 646, 364 and 329 ps), a tree balanced where it is built (run c1, 385 ps at global route,
+  not adopted), and towards release 1.1 (record `runs/t1_t4_tree_trials.rst`): the tree's nets timed as clock
+  nets with the registers at the pins (trial t1, 370.9 ps at global route), delay cells with a strong output only
+  (trial t2, 276.4 ps at global route, 275.5 ps routed; runs r10 and r11, 265.4 and 275.5 ps), and spare leaves
+  for revision B's flops (trial t4, not adopted). Runs r10 and r11 differ only in one flip-flop's orientation at
+  the tree stage, so 10 ps of skew at ss moved with that alone. Listed in `signoff/pending`; the project's clock
   report fails on it, so `make signoff` ends with an error. At tt and ff the skew fell from 222.8 and 194.8 ps
-  (run r9) to 188.7 and 150.1 ps (run r10). The post-route skew step is still needed: the routed tree arrived
-  78 to 336 ps earlier than its global-route estimate (trial t2), and run r10's step added 139 delay cells.
+  (run r9) to 179.9 and 135.1 ps (run r11). The post-route skew step is still needed: the routed tree arrived
+  78 to 336 ps earlier than its global-route estimate (trial t2), and run r11's step added 142 delay cells.
 - ECO 2's room in the tree is open. Revision B adds its 20 new flops to one leaf of the configuration gate, whose
   old sinks then arrive 110 ps later (run r7). Trial t4 gave revision A a spare leaf beside each copy's registers
   (the input register's threshold field at the west pins, the magnitude register at the east edge), fed from the
   configuration gate. The shadow copy's leaf lies 1.8 mm from the gate, and its feed came out either too slow in
   slew (one buffer: 0.61 ns at ss) or late (two buffers: 0.11 ns after the tree's target; four: 0.6 ns). Not
   adopted, and ECO 2 still takes the nearest scale register's leaf. In run r10's revision B (not signed off): 343.4 ps of skew at ss and 296 ECO cells by the own count.
-- ECO 1's margin: under 0.1 ns again. Run r10's ECO 1 signs off at +0.039 ns of setup at ss (run r9: +0.031 ns; the rebuild of release 1.0: +0.164 ns). The clamp's cells already sit on the path, within 30 um of `steer_step` (trial
-  t2); the slow part is its first gate's size (a nor3_1 of 0.96 ns), so moving them was not tried, and sizing it
-  was not reworked either.
-- The clock tree stage is host-dependent through OpenROAD's `optimize_mirroring`, which takes nets of equal
-  length in the order of their memory addresses: on run r10's placement it gave one result on a quiet machine and
-  at one thread (run r10), another with the machine loaded at eight threads (trial t2, its repeat, and run r10's
-  loaded repeat), differing in one flip-flop's orientation; every later stage follows. OpenROAD's change "dpl:
-  make optimize_mirroring deterministic" adds the missing tie-break; the installed 26Q2 build behaves as before
-  it. Dropping the pass from the tree stage (trial nm) costs 1.7% of wire length and was not adopted. What moves:
-  trial t2 and run r10 are the two results, routed and signed off (record `runs/r10_release.rst`). Synthesis,
-  floorplan, grid and placement repeated byte for byte under load, and detailed route repeated from run r10's
-  global route; the ECO stages were not repeated. Global route's database files also differ in the numbering of
-  the antenna diode's pin-access patterns, not in anything that the DEF, the guides or the access points hold
-  (`scripts/db_compare.sh`).
+- ECO 1's margin: under 0.1 ns again. Run r11's ECO 1 signs off at +0.044 ns of setup at ss, on `steer_step[6]` to the warp's
+  offset register of quadrant 0 (run r10: +0.039 ns; run r9: +0.031 ns; the rebuild of release 1.0: +0.164 ns).
+  The clamp's cells already sit on the path, within 30 um of `steer_step` (trial t2); the slow part is its first
+  gate's size (a nor3_1 of 0.96 ns), so moving them was not tried, and sizing it was not reworked either.
+- Repeatability beyond revision A's ECO stage is not shown: the ECO stages of ECO 1 and revision B were not
+  repeated. Global route's database files differ between repeats in the numbering of the antenna diode's
+  pin-access patterns (12,751 bytes in run r11's pair), not in anything that the DEF, the guides or the access
+  points hold (`scripts/db_compare.sh`); why the pin-access step numbers them in another order was not traced.
 - ECO 2's first round buffers the threshold's wires across the block on placement estimates (89 buffers in
   run r8); the later rounds on extracted wires found little to repair, so some of those buffers may be more than
   the routed wires need. Not reworked, since the cell goal and sign-off pass.
-- Margins in run r10: ECO 1's setup slack is +0.039 ns; revision A's clock-pin slew at tt is 141.9 ps against 150 ps. Revision B was not signed off (its sign-off was ended unfinished); by the own checks 296 ECO cells of 300.
+- Margins in run r11: ECO 1's setup slack is +0.044 ns; revision A's clock-pin slew at tt is 139.0 ps against 150 ps. Revision B was
+  not built to the end; in run r10 its own count was 296 ECO cells of 300.
 - Surviving mutants (within the bars), in all three revisions: the CORDIC's clock-gate enable stuck on, a lane
   strobe register without reset, and a post macro's write select that differs in shift. No pin-level test can
   see them, and the reasons are in `doc/verification.rst`.
