@@ -94,12 +94,17 @@ foreach {iterm port} $targets {
 }
 
 # placement, clock and scan
-# Each copy of the threshold sits at the scale register nearest to what it serves and takes that register's clock
-# leaf: the shadow copy beside the input word's threshold field, the active copy beside the magnitude that it is
-# compared with. Placed at the mean of their connections instead, both copies landed 1,000 um from the
-# comparison, and the wires across took 99 buffers in the placement estimate (trial on run r6's layout). The
-# other new cells are then placed at the mean of their connections, and only the new cells are sized and
-# buffered, to a margin that covers the placement estimate.
+# Each copy of the threshold takes a leaf of the configuration gate of its own and sits at that leaf's register
+# nearest to what it serves: the shadow copy towards the input word's threshold field, the active copy towards the
+# magnitude that it is compared with. A leaf qualifies if its driver is the tree's own tap buffer: the post-route
+# skew step makes some taps smaller to delay them, and run r11's revision B, whose shadow copy took the leaf of the
+# scale register nearest to the threshold field, a clkbuf_4 tap with 8 registers, failed sign-off on 216 ps of
+# clock-pin slew at tt (limit 150 ps) at that leaf's 18 registers. Among the qualifying leaves a copy takes the one
+# with the fewest registers, and between those the one whose register lies nearest to what it serves. Placed at
+# the mean of their connections instead, both copies landed 1,000 um from the comparison, and the wires across
+# took 99 buffers in the placement estimate (trial on run r6's layout). The other new cells are then placed at the
+# mean of their connections, and only the new cells are sized and buffered, to a margin that covers the placement
+# estimate.
 proc centre {insts} {
   set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
   set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
@@ -122,9 +127,52 @@ set served [dict create \
   active [lmap bit [lsort -integer [dict keys $magnitude]] {if {$bit >= 6} {dict get $magnitude $bit} else continue}]]
 set chains [eco::read_chains $::env(ECO_CHAINS)]
 set flops {}
+# the configuration gate's leaves: each net below its output that clocks registers, with those registers
+set config_gate [$block findInst u_input.u_config_gate.u_gate]
+if {$config_gate eq "NULL"} {
+  error "eco: no configuration clock gate"
+}
+set leaves [dict create]
+set pending [list [eco::pin_net $config_gate GCLK]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} {
+      dict lappend leaves [$net getName] $inst
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+set taken {}
 foreach register {shadow active} {
-  set leaf [nearest $scale [centre [dict get $served $register]]]
-  puts "eco: $register threshold beside [$leaf getName], on its clock leaf"
+  lassign [centre [dict get $served $register]] x y
+  set best {}
+  foreach name [lsort [dict keys $leaves]] {
+    if {$name in $taken} continue
+    set driver [[eco::driver_iterm [$block findNet $name]] getInst]
+    if {[[$driver getMaster] getName] ne $clock_tree_buffer} continue
+    set registers [dict get $leaves $name]
+    set inst [nearest $registers [list $x $y]]
+    lassign [$inst getLocation] other_x other_y
+    set key [list [llength $registers] [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+    if {$best eq {} || [lindex $key 0] < [lindex $best 0 0] ||
+        [lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1]} {
+      set best [list $key $name $inst $driver]
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no leaf of [$config_gate getName] driven by $clock_tree_buffer for the $register threshold"
+  }
+  lassign $best key name leaf driver
+  lappend taken $name
+  puts "eco: $register threshold beside [$leaf getName], on the leaf of [$driver getName] ([lindex $key 0] registers)"
   foreach flop [dict values [dict get $threshold $register]] {
     $flop setLocation {*}[$leaf getLocation]
     $flop setPlacementStatus PLACED
@@ -149,6 +197,53 @@ foreach inst $others {
 }
 puts "eco: [llength $at_register] next-state cells placed at their registers"
 eco::place_near [lmap inst $others {if {$inst in $at_register} continue else {set inst}}]
+
+# long wires
+# The change's nets that cross the block are buffered here, where the sinks lie close together: a buffer beside
+# the driver, and one every eco_wire_reach of the way to the middle of the sinks. Left to the repair below, a wire
+# of 1.4 mm from a small gate got a buf_6 every 170 to 220 um: the shadow threshold's 12 such wires took 72 of the
+# first round's 134 buffers (trial on run r11's layout), and with them revision B's own count of ECO cells came to
+# 320, over the 300 of the specification. With one buf_8 half way, the repair still put three buf_6 between the
+# gate and it, and none after it.
+set eco_wire_buffer sky130_fd_sc_hd__buf_8
+set eco_wire_reach 700.0
+set eco_wire_spread 300.0
+set dbu [$block getDbUnitsPerMicron]
+set wired {}
+foreach inst $eco::added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    lappend wired [$net getName]
+  }
+}
+set buffered 0
+foreach name [lsort -unique $wired] {
+  set net [$block findNet $name]
+  set driver [eco::driver_iterm $net]
+  if {$driver eq {}} continue
+  set sinks [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  if {![llength $sinks] || [llength $sinks] > 50} continue
+  set middle [centre [lmap iterm $sinks {$iterm getInst}]]
+  set spread 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set spread [expr {max($spread, abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1]))}]
+  }
+  set start [[$driver getInst] getLocation]
+  set length [expr {(abs([lindex $middle 0] - [lindex $start 0]) + abs([lindex $middle 1] - [lindex $start 1])) / $dbu}]
+  if {$spread > $eco_wire_spread * $dbu || $length <= $eco_wire_reach} continue
+  set stages [expr {int(ceil($length / $eco_wire_reach))}]
+  set loads [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+    set at [lmap a $start b $middle {expr {double(round($a + ($b - $a) * double($stage) / $stages)) / $dbu}}]
+    set buffer [insert_buffer -buffer_cell $eco_wire_buffer -load_pins $loads -location $at \
+      -buffer_name ${eco::prefix}_wire -net_name ${eco::prefix}_wire_net]
+    set loads [list [get_pins [get_full_name $buffer]/A]]
+    incr buffered
+  }
+}
+puts "eco: $buffered buffers on the change's long wires"
 eco::repair_patch 0.3
 
 set locked {}
