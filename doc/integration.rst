@@ -86,10 +86,9 @@ test_clk  tt      2136.4     2244.0      2359.1     222.8
 test_clk  ff      1443.4     1535.1      1638.2     194.8
 ========  ======  =========  ==========  =========  =========
 
-Release 1.1's release run r11 (commit c88c8e9, signed off at 6c880c4; record ``runs/r11_release.rst``) built
-another tree, with the registers of the ports at their pins, the tree's nets timed as clock nets and strong delay
-cells. Its revision A gives SIGNOFF PASS, but release 1.1 is not made (see the README), so its views are not a
-release; the tree gives the top an idea of what comes next (same report, revision A):
+Release 1.1 (commit f06db9f, release run r11; record ``runs/r11_release.rst``) has another tree, with the
+registers of the ports at their pins, the tree's nets timed as clock nets and strong delay cells. Its views are
+those of ``make handoff`` in that run. Same report, revision A:
 
 ========  ======  =========  ==========  =========  =========
 Clock     Corner  Min (ps)   Mean (ps)   Max (ps)   Skew (ps)
@@ -104,6 +103,9 @@ test_clk  ff      1396.4     1461.5      1531.5     135.1
 
 Run r10 (commit 2682c19) built the same flow with the other mirroring of one flip-flop and read 265.4, 188.7 and
 150.1 ps of skew at ss, tt and ff; its revision A failed sign-off on slew.
+
+In release 1.1 ECO 1 reads the same figures, and revision B 380.5, 185.0 and 134.1 ps at ss, tt and ff (insertion
+3570.7 to 3951.2 ps at ss): its active threshold copy's 10 flops are the latest sinks.
 
 The specification's skew target of 250 ps at ss is not met. Sign-off's clock check still passes, because it
 only holds the registers on port paths within 500 ps of the mean arrival (150 ps at ss in run r9).
@@ -238,10 +240,13 @@ B           the abstract is identical to revision A's. In the ss model (tt and f
             by at most 28.4 ps (16.6, 7.7), and every other arc by at most 23 ps
 ==========  =====================================================================================================
 
-Each revision's SDCs name their own reference register (``result_lateral[3]_reg`` in revision A,
-``result_magnitude[2]_reg`` in ECO 1, ``u_tile_writer.quad[2].post_data[19]_reg`` in revision B).
-The registers' mean arrival for ``clk`` is the same in ECO 1 as in revision A within 1 ps, and 12 ps later at
-ss in revision B (3.726 ns; 2.051 at tt, 1.340 at ff), since the 20 threshold flops joined the tree.
+Each revision's SDCs name their own reference register: in release 1.0 ``result_lateral[3]_reg`` in revision A,
+``result_magnitude[2]_reg`` in ECO 1, ``u_tile_writer.quad[2].post_data[19]_reg`` in revision B; in release 1.1
+``u_phase.iteration[7].y_in[13]_reg``, ``u_phase.iteration[9].y_in[18]_reg`` and
+``u_phase.iteration[5].angle_path.z_in[3]_reg``. In release 1.0 the registers' mean arrival for ``clk`` is the
+same in ECO 1 as in revision A within 1 ps, and 12 ps later at ss in revision B (3.726 ns; 2.051 at tt, 1.340 at
+ff), since the 20 threshold flops joined the tree; in release 1.1 the same holds for ECO 1, and revision B's mean
+is 17 ps later at ss (3.718 ns; 2.075 at tt, 1.408 at ff).
 
 Outline, pins, macros, grid, clock tree and scan order are frozen for the ECOs, so the abstract's pins and
 straps stay the same. Netlist, GDS, parasitics and model numbers change, the scan chains take any new

@@ -68,9 +68,15 @@ r11    c88c8e9  release run of release    +0.306    0         +0.058    0       
        6c880c4  1.1: make signoff from                                                   44.21% utilization, 276 ps
                 an empty folder (SIGNOFF                                                 of clock skew at ss
                 PASS on revision A after
-                a stale pending row;
+       f06db9f  a stale pending row;
                 PASS on ECO 1; revision
-                B not built to the end)
+                B FAIL, then rebuilt at
+                f06db9f: PASS)
+t5     3f78cbd  global route on run       -0.516    -7.634    +0.050    0         n/a    as r11, 313 ps of
+       + trial  r11's placement, clones                                                  clock skew at ss
+                of the configuration
+                gate as spare leaves
+                (not adopted)
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 
 Run r2 took the RTL of eb3cccf with the first versions of the clock tree and routing scripts, which were not
@@ -81,7 +87,8 @@ Hold in run r4 is at ff; at tt it is +0.001 ns.
 Records: ``p2_trial_placement.rst``, ``p3_lane_pipeline.rst``, ``r2_first_route.rst``, ``r3_first_signoff.rst``,
 ``r4_make_signoff.rst``, ``r5_eco_rerun.rst``, ``c1_balanced_tree.rst``, ``c2_marked_clock_nets.rst``,
 ``r6_closure.rst``, ``eco1_step_clamp.rst``, ``eco2_low_correlation_hold.rst``, ``r8_release.rst``,
-``r9_release.rst``, ``t1_t4_tree_trials.rst``, ``r10_release.rst``, ``r11_release.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
+``r9_release.rst``, ``t1_t4_tree_trials.rst``, ``r10_release.rst``, ``r11_release.rst``,
+``t5_spare_gates.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
 with global-route parasitics (their hold is at ff in the same session). Run r6 is ``make final`` from a clean
 clone of bffe4f7, then ``make signoff`` after a pull to 0d17426, which changed no input of a layout stage. Run
 r7 is the release run in the same clone: ``make signoff`` after a pull to 01fd703 signed off revision A again,
@@ -122,5 +129,11 @@ SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder; revision A'
 ``make signoff-dse`` after a pull to 6c880c4, which removed a stale row of ``signoff/pending`` and changed no input
 of a layout stage. Its row gives revision A's figures, which equal trial t2's: its databases through the ECO
 stage's second round are trial t2's byte for byte. ECO 1: SIGNOFF PASS, 30 passed, setup +0.044 ns,
-hold +0.058 ns, 201 cells by sign-off's count. Revision B was still in its ECO stage's timing rounds when the work
-had to land, and has no verdict.
+hold +0.058 ns, 201 cells by sign-off's count. Revision B, resumed in the same folder after a stop: SIGNOFF FAIL
+on clock-pin slew at tt (216.1 ps), with 320 ECO cells by the own count; rebuilt alone after a pull to f06db9f,
+which changed ECO 2's stage script only: SIGNOFF PASS, 30 passed, setup +0.034 ns, hold +0.057 ns, 250 cells by
+sign-off's count and 303 by the own count, which counts antenna diodes and fails (record ``r11_release.rst``,
+section Revision B). Release 1.1 is this run.
+
+Trial t5 is the tree stage and global route on run r11's placement with clones of the configuration clock gate as
+spare leaves for ECO 2 (record ``t5_spare_gates.rst``, change ``t5_spare_gates.patch``, not adopted).

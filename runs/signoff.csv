@@ -1,51 +1,51 @@
 name,figure,value
 dse,bench_latency_cycles,354
 dse,bench_slot_cycles,352
-dse,cell_area_um2,455692
+dse,cell_area_um2,452922
 dse,core_area_um2,5.17028e+06
 dse,die_area_um2,5.27291e+06
 dse,excepted_endpoints,396
 dse,exceptions,7
-dse,hold_slack_ns,0.051043
+dse,hold_slack_ns,0.058433
 dse,kernels_per_s,227273
 dse,max_delays_ns,25
 dse,period_ns,12.5
-dse,power_mw,108.063
-dse,setup_slack_ns,0.309999
+dse,power_mw,108.143
+dse,setup_slack_ns,0.306376
 dse,synth_cells,67933
 dse,timed_endpoints,15648
-dse,wire_length_um,2.10137e+06
+dse,wire_length_um,2.07492e+06
 dse_eco1,bench_latency_cycles,354
 dse_eco1,bench_slot_cycles,352
-dse_eco1,cell_area_um2,456709
+dse_eco1,cell_area_um2,454091
 dse_eco1,core_area_um2,5.17028e+06
 dse_eco1,die_area_um2,5.27291e+06
-dse_eco1,eco_cells,178
+dse_eco1,eco_cells,201
 dse_eco1,excepted_endpoints,396
 dse_eco1,exceptions,7
-dse_eco1,hold_slack_ns,0.051043
+dse_eco1,hold_slack_ns,0.058433
 dse_eco1,kernels_per_s,227273
 dse_eco1,max_delays_ns,25
 dse_eco1,period_ns,12.5
-dse_eco1,power_mw,108.072
-dse_eco1,setup_slack_ns,0.03136
+dse_eco1,power_mw,108.151
+dse_eco1,setup_slack_ns,0.044464
 dse_eco1,synth_cells,67243
 dse_eco1,timed_endpoints,15648
-dse_eco1,wire_length_um,2.1112e+06
+dse_eco1,wire_length_um,2.08943e+06
 dse_eco2,bench_latency_cycles,354
 dse_eco2,bench_slot_cycles,352
-dse_eco2,cell_area_um2,459731
+dse_eco2,cell_area_um2,457020
 dse_eco2,core_area_um2,5.17028e+06
 dse_eco2,die_area_um2,5.27291e+06
-dse_eco2,eco_cells,273
-dse_eco2,excepted_endpoints,436
+dse_eco2,eco_cells,250
+dse_eco2,excepted_endpoints,438
 dse_eco2,exceptions,7
-dse_eco2,hold_slack_ns,0.059176
+dse_eco2,hold_slack_ns,0.057395
 dse_eco2,kernels_per_s,227273
 dse_eco2,max_delays_ns,25
 dse_eco2,period_ns,12.5
-dse_eco2,power_mw,108.282
-dse_eco2,setup_slack_ns,0.104167
+dse_eco2,power_mw,108.284
+dse_eco2,setup_slack_ns,0.033804
 dse_eco2,synth_cells,67633
-dse_eco2,timed_endpoints,15788
-dse_eco2,wire_length_um,2.16285e+06
+dse_eco2,timed_endpoints,15789
+dse_eco2,wire_length_um,2.15072e+06
