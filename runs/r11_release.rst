@@ -24,17 +24,18 @@ Host (``build/dse/reports/host.txt``, written by ``make signoff``): Intel Xeon P
 47 GiB (46 available at the start), load 1.95 at the start; OpenROAD 26Q2, Yosys 0.69+post, signoff 1.6d,
 Verilator 5.046, Icarus Verilog 13.0, KLayout 0.30.8, Python 3.11.7.
 
-Beside it ran: nothing until its tree stage ended (07:21; load 1.0 to 1.6 during that stage). Then a clean-clone
-run of ``.ci/run`` (07:22 to 07:53, beside its global route), the loaded repeat of revision A in a second clean
-clone (07:47 to 10:39: synthesis to global route beside its detailed route, then detailed route and the ECO
-stage's rounds beside its ECO rounds and sign-offs; see Repeatability), the database comparisons of that section,
-the second sign-off of revision A (``make signoff-dse``, 10:41 to 11:38), ``make handoff-revision`` for
-revision A (11:33 to 11:41) and for ECO 1 (12:11 to 12:18) in the release clone once their sign-offs had ended, and the scripts that read its reports for this record. None of them writes a file that ``make signoff``
-reads, and none is a sign-off run. Memory had at least 23 GB available whenever it was read (once a minute).
-Beside the resumed and rebuilt revision B ran trial t5 (12:55 to 14:21, record ``t5_spare_gates.rst``), the
-first-round trials of ECO 2's stage below (14:14 to 14:35, each in a build folder of its own), a clean-clone run
-of ``.ci/run`` (14:32 to 15:05) the ``--release`` sign-offs of revision A and ECO 1 (14:45 to 15:36), each into
-a folder of its own, and, after the make, revision B's (16:53 to 17:38); memory had at least 13 GB available whenever it was read (every five minutes), and the load stayed
+Beside it ran: nothing until its tree stage ended (07:21; load 1.0 to 1.6 during that stage). Then a clean-clone run
+of ``.ci/run`` (07:22 to 07:53, beside its global route), the loaded repeat of revision A in a second clean clone
+(07:47 to 10:39: synthesis to global route beside its detailed route, then detailed route and the ECO stage's rounds
+beside its ECO rounds and sign-offs; see Repeatability), the database comparisons of that section, the second
+sign-off of revision A (``make signoff-dse``, 10:41 to 11:38), ``make handoff-revision`` for revision A (11:33 to
+11:41) and for ECO 1 (12:11 to 12:18) in the release clone once their sign-offs had ended, and the scripts that read
+its reports for this record. None of them writes a file that ``make signoff`` reads, and none is a sign-off run.
+Memory had at least 23 GB available whenever it was read (once a minute). Beside the resumed and rebuilt revision B
+ran trial t5 (12:55 to 14:21, record ``t5_spare_gates.rst``), the first-round trials of ECO 2's stage below (14:14
+to 14:35, each in a build folder of its own), a clean-clone run of ``.ci/run`` (14:32 to 15:05), the ``--release``
+sign-offs of revision A and ECO 1 (14:45 to 15:36), each into a folder of its own, and, after the make, revision B's
+(16:53 to 17:38); memory had at least 13 GB available whenever it was read (every five minutes), and the load stayed
 under 22.
 
 Revision A's first sign-off and the stale pending row
@@ -132,8 +133,13 @@ The skew at ss rose to 380.5 ps (first build 351.7 ps): the active copy's flops 
 (3.951 ns). The leaf they joined clocked ``u_input.pending_line_start_reg`` at 3.835 ns in revision A, 5 ps under
 the latest sink (3.840 ns), and arrives 112 ps later with the 10 flops; the shadow copy's leaf moved by 78 ps, from
 3.815 ns. The leaf choice reads the tap's size and load, not its arrival: picking among the qualifying leaves by
-their extracted arrival, the earliest first, is the next step and was not tried. At tt and ff the skew is 185.0
-and 134.1 ps.
+their extracted arrival, the earliest first, is the next step and was not tried. The configuration gate's leaves in
+revision A, with the arrival at ss of one register on each (own clock report on its final database):
+``clock_tap15506`` (clkbuf_4, 8 registers, 3.673 ns), ``clock_tap15512`` (clkbuf_16, 17 registers, the active scale,
+3.700 ns), ``clock_tap15507`` (4 registers, 3.812 ns), ``clock_tap15508`` (2, 3.794 ns), and ``clock_tap15509``,
+``clock_tap15510`` and ``clock_tap15511`` (1 each, 3.815, 3.826 and 3.835 ns). The single-register leaves that the
+rule took are the latest; ``clock_tap15512`` arrives 140 ps earlier and drives a clkbuf_16. At tt and ff the skew is
+185.0 and 134.1 ps.
 
 Before and after
 ----------------
