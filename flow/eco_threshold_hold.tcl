@@ -150,7 +150,66 @@ while {[llength $pending]} {
     }
   }
 }
+# Each copy's ten flops go into one chain as a run, right after the chain's flop nearest to the copy's leaf
+# register, and the two copies into different chains, so that the longest chain grows by ten. Put one at a time
+# into the shortest chains, as eco::join_chain does, the flops of revision B in run r11 had chain neighbours up to
+# 1.3 mm away, and the scan wires between took buffers and antenna diodes.
+proc chain_neighbour {chains register taken} {
+  set block [ord::get_db_block]
+  lassign [$register getLocation] x y
+  set best {}
+  set index 0
+  foreach chain $chains {
+    if {$index ni $taken} {
+      foreach name $chain {
+        set inst [$block findInst $name]
+        set data [[$inst findITerm D] getNet]
+        set tied [expr {$data ne "NULL" && [llength [lmap iterm [$data getITerms] {
+          if {[$iterm isOutputSignal] && [eco::kind [[[$iterm getInst] getMaster] getName]] eq "tie"} {set iterm} else continue
+        }]]}]
+        lassign [$inst getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {!$tied && ($best eq {} || $distance < [lindex $best 0])} {
+          set best [list $distance $index $name]
+        }
+      }
+    }
+    incr index
+  }
+  return [lrange $best 1 2]
+}
+
+# Puts a new scan flop into a chain right after the named flop, ahead of the pin that took that flop's output.
+# Hold buffers on the way stay ahead of the new flop.
+proc join_chain_after {chains flop previous} {
+  set block [ord::get_db_block]
+  set index [lsearch -exact [lmap chain $chains {expr {$previous in $chain}}] 1]
+  set chain [lindex $chains $index]
+  set position [lsearch -exact $chain $previous]
+  set before [$block findInst $previous]
+  if {$position + 1 < [llength $chain]} {
+    set after [[$block findInst [lindex $chain $position+1]] findITerm SCD]
+  } else {
+    set after [[$block findInst scan_out_gate_$index] findITerm A]
+  }
+  set link [$after getNet]
+  set source [eco::driver_iterm $link]
+  while {$source ne {} && [eco::kind [[[$source getInst] getMaster] getName]] eq "buffer"} {
+    set source [eco::driver_iterm [[[$source getInst] findITerm A] getNet]]
+  }
+  if {$source eq {} || [$source getInst] ne $before} {
+    error "eco: chain $index does not run from $previous to [[$after getInst] getName]"
+  }
+  [$flop findITerm SCD] connect $link
+  $after disconnect
+  $after connect [[$flop findITerm Q] getNet]
+  [$flop findITerm SCE] connect [[$before findITerm SCE] getNet]
+  lset chains $index [linsert $chain $position+1 [$flop getName]]
+  return $chains
+}
+
 set taken {}
+set joined {}
 foreach register {shadow active} {
   lassign [centre [dict get $served $register]] x y
   set best {}
@@ -173,11 +232,15 @@ foreach register {shadow active} {
   lassign $best key name leaf driver
   lappend taken $name
   puts "eco: $register threshold beside [$leaf getName], on the leaf of [$driver getName] ([lindex $key 0] registers)"
+  set previous [chain_neighbour $chains $leaf $joined]
+  lappend joined [lindex $previous 0]
+  puts "eco: $register threshold in chain [lindex $previous 0] after [lindex $previous 1]"
   foreach flop [dict values [dict get $threshold $register]] {
     $flop setLocation {*}[$leaf getLocation]
     $flop setPlacementStatus PLACED
     [$flop findITerm CLK] connect [eco::pin_net $leaf CLK]
-    set chains [eco::join_chain $chains $flop]
+    set chains [join_chain_after $chains $flop [lindex $previous 1]]
+    set previous [list [lindex $previous 0] [$flop getName]]
     lappend flops $flop
   }
 }
