@@ -105,7 +105,9 @@ Run r10 (commit 2682c19) built the same flow with the other mirroring of one fli
 150.1 ps of skew at ss, tt and ff; its revision A failed sign-off on slew.
 
 In release 1.1 ECO 1 reads the same figures, and revision B 380.5, 185.0 and 134.1 ps at ss, tt and ff (insertion
-3570.7 to 3951.2 ps at ss): its active threshold copy's 10 flops are the latest sinks.
+3570.7 to 3951.2 ps at ss): its active threshold copy's 10 flops are the latest sinks. Release 1.2 (commit bb68d7f)
+keeps release 1.1's revision A and ECO 1, and its revision B (run r12, record ``runs/r12_eco2_rebuild.rst``) reads
+393.7, 190.3 and 134.4 ps (insertion 3566.2 to 3959.9 ps at ss), for the same reason.
 
 The specification's skew target of 250 ps at ss is not met. Sign-off's clock check still passes, because it
 only holds the registers on port paths within 500 ps of the mean arrival (150 ps at ss in run r9).
@@ -152,7 +154,8 @@ drive it from any domain.
 In functional use ``scan_mode`` and ``scan_en`` must be low, and ``scan_out`` then reads 0. The functional SDC
 holds ``scan_mode`` at 0 but times ``scan_en`` and ``scan_in`` as ordinary inputs of ``clk``. For scan, the tester
 sets ``scan_mode`` high. With ``scan_en`` also high, ``test_clk`` clocks every flip-flop and the eight chains (359
-to 360 flops each in run r9) shift from ``scan_in[i]`` to ``scan_out[i]``. Capture runs on ``clk`` with
+to 360 flops each in run r9 and in revision A of release 1.2; 360 to 370 in revision B of release 1.2) shift from
+``scan_in[i]`` to ``scan_out[i]``. Capture runs on ``clk`` with
 ``scan_en`` low. The tester stops both clocks while it changes ``scan_en``. With ``scan_mode`` high the
 synchroniser is bypassed, so ``rst_n`` acts directly and must rise at least a quarter period before a rising edge
 of ``clk``. The SRAMs are outside the chains, and their chip selects are held inactive while ``scan_en`` is high.
@@ -243,10 +246,14 @@ B           the abstract is identical to revision A's. In the ss model (tt and f
 Each revision's SDCs name their own reference register: in release 1.0 ``result_lateral[3]_reg`` in revision A,
 ``result_magnitude[2]_reg`` in ECO 1, ``u_tile_writer.quad[2].post_data[19]_reg`` in revision B; in release 1.1
 ``u_phase.iteration[7].y_in[13]_reg``, ``u_phase.iteration[9].y_in[18]_reg`` and
-``u_phase.iteration[5].angle_path.z_in[3]_reg``. In release 1.0 the registers' mean arrival for ``clk`` is the
+``u_phase.iteration[5].angle_path.z_in[3]_reg``; revision B of release 1.2 names
+``u_phase.iteration[1].y_in[18]_reg``. In release 1.0 the registers' mean arrival for ``clk`` is the
 same in ECO 1 as in revision A within 1 ps, and 12 ps later at ss in revision B (3.726 ns; 2.051 at tt, 1.340 at
 ff), since the 20 threshold flops joined the tree; in release 1.1 the same holds for ECO 1, and revision B's mean
-is 17 ps later at ss (3.718 ns; 2.075 at tt, 1.408 at ff).
+is 17 ps later at ss (3.718 ns; 2.075 at tt, 1.408 at ff). The SDC headers give the means that the port budgets'
+reference is chosen by (revision A and ECO 1 of release 1.1 3.585, 1.966 and 1.296 ns at ss, tt and ff; revision B
+of release 1.2 3.594, 1.970 and 1.299 ns). They are written in a session with all three corners loaded, and revision
+B's equal those of a session with its ss or ff corner alone (3.594 and 1.299 ns).
 
 Outline, pins, macros, grid, clock tree and scan order are frozen for the ECOs, so the abstract's pins and
 straps stay the same. Netlist, GDS, parasitics and model numbers change, the scan chains take any new

@@ -77,6 +77,10 @@ t5     3f78cbd  global route on run       -0.516    -7.634    +0.050    0       
                 of the configuration
                 gate as spare leaves
                 (not adopted)
+r12    bb68d7f  revision B rebuilt on     +0.095    0         +0.052    0         clean  0.456 mm2 cells, 227
+                run r11's ECO 1 layout                                                   ECO cells by the own
+                (SIGNOFF PASS; own                                                       count, 394 ps of clock
+                chain balance missed)                                                    skew at ss
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 
 Run r2 took the RTL of eb3cccf with the first versions of the clock tree and routing scripts, which were not
@@ -88,7 +92,7 @@ Records: ``p2_trial_placement.rst``, ``p3_lane_pipeline.rst``, ``r2_first_route.
 ``r4_make_signoff.rst``, ``r5_eco_rerun.rst``, ``c1_balanced_tree.rst``, ``c2_marked_clock_nets.rst``,
 ``r6_closure.rst``, ``eco1_step_clamp.rst``, ``eco2_low_correlation_hold.rst``, ``r8_release.rst``,
 ``r9_release.rst``, ``t1_t4_tree_trials.rst``, ``r10_release.rst``, ``r11_release.rst``,
-``t5_spare_gates.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
+``t5_spare_gates.rst``, ``r12_eco2_rebuild.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
 with global-route parasitics (their hold is at ff in the same session). Run r6 is ``make final`` from a clean
 clone of bffe4f7, then ``make signoff`` after a pull to 0d17426, which changed no input of a layout stage. Run
 r7 is the release run in the same clone: ``make signoff`` after a pull to 01fd703 signed off revision A again,
@@ -137,3 +141,9 @@ section Revision B). Release 1.1 is this run.
 
 Trial t5 is the tree stage and global route on run r11's placement with clones of the configuration clock gate as
 spare leaves for ECO 2 (record ``t5_spare_gates.rst``, change ``t5_spare_gates.patch``, not adopted).
+
+Run r12 rebuilt revision B alone in run r11's release clone after a pull to bb68d7f, which changed ECO 2's stage
+script only, with ``make signoff-eco2 SIGNOFF_ARGS=--record``, ``make loop-length`` and ``make handoff`` (record
+``r12_eco2_rebuild.rst``). Its row gives revision B's figures. Trials e8 to e12 of ECO 2's first round, and the
+repeats of ECO 1's and revision B's stages, are in the same record. Release 1.2 is run r11's revision A and ECO 1
+with run r12's revision B.
