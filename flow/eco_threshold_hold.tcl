@@ -33,6 +33,91 @@ foreach {key name} {valid u_input.word_valid_reg accept kernel_accept_reg load r
   dict set single $key $inst
 }
 
+# the configuration gate's leaves: each net below its output that clocks registers, with those registers
+set config_gate [$block findInst u_input.u_config_gate.u_gate]
+if {$config_gate eq "NULL"} {
+  error "eco: no configuration clock gate"
+}
+set leaves [dict create]
+set pending [list [eco::pin_net $config_gate GCLK]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} {
+      dict lappend leaves [$net getName] $inst
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+# Leaves by arrival
+# The twenty threshold flops join the configuration gate's leaves one at a time, on ECO 1's extracted timing at
+# ss (the flow's nominal extraction, written with its final database): each flop goes to the leaf whose registers
+# then arrive earliest, with the flops that the leaf has taken so far as extra load on its net, so long as its
+# clock-pin slew at ss stays within eco_leaf_slew. A leaf qualifies if its driver is the tree's own tap buffer:
+# the post-route skew step makes some taps smaller to delay them, and run r11's revision B, whose shadow copy took
+# a clkbuf_4 tap with 8 registers, failed sign-off on 216 ps of clock-pin slew at tt (limit 150 ps) at that
+# leaf's 18 registers. Chosen by register count and distance instead, each copy took a leaf of one register that
+# arrived within 25 ps of the tree's latest sink, and with its ten flops the active copy's leaf came out latest:
+# revision B's skew at ss was 393.7 ps against revision A's 275.5 ps (run r12). Ten flops put 73 fF on a leaf in
+# revision B of run r11 (clock_tap15511, whose delay at ss rose by 90 ps once routed); on ECO 1's extraction that
+# load gives the same leaf 99 ps more arrival at ss, and clock_tap15512, whose 17 registers arrive 134 ps earlier,
+# 48 ps more, with 194 ps of slew at ss and 129 ps at tt.
+set eco_flop_load 0.0073
+set eco_leaf_slew 0.200
+read_spef -corner ss [file rootname $stage_input].spef
+proc leaf_timing {registers} {
+  set arrival 0.0
+  set slew 0.0
+  foreach inst $registers {
+    set pin [get_pins [$inst getName]/CLK]
+    set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return [list $arrival $slew]
+}
+set candidates {}
+foreach name [lsort [dict keys $leaves]] {
+  set driver [[eco::driver_iterm [$block findNet $name]] getInst]
+  if {[[$driver getMaster] getName] eq $clock_tree_buffer} {
+    lappend candidates $name
+    dict set taken_flops $name 0
+    lassign [leaf_timing [dict get $leaves $name]] arrival slew
+    puts [format "eco: leaf %s of %s, %d registers, arrival %.3f ns, slew %.3f ns at ss" $name [$driver getName] \
+      [llength [dict get $leaves $name]] $arrival $slew]
+  }
+}
+set places {}
+for {set count 0} {$count < 20} {incr count} {
+  set best {}
+  foreach name $candidates {
+    set load [expr {([dict get $taken_flops $name] + 1) * $eco_flop_load}]
+    set_load $load [get_nets $name]
+    lassign [leaf_timing [dict get $leaves $name]] arrival slew
+    set_load [expr {$load - $eco_flop_load}] [get_nets $name]
+    if {$slew <= $eco_leaf_slew && ($best eq {} || $arrival < [lindex $best 0])} {
+      set best [list $arrival $slew $name]
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no leaf of [$config_gate getName] has the slew for another threshold flop"
+  }
+  lassign $best arrival slew name
+  dict incr taken_flops $name
+  lappend places $name
+  puts [format "eco: threshold flop %d on %s, arrival %.3f ns, slew %.3f ns at ss" $count $name $arrival $slew]
+}
+foreach name $candidates {
+  set_load 0 [get_nets $name]
+}
+
 # Every cell that was placed before stays where it is.
 remove_fillers
 set before [dict create]
@@ -93,31 +178,27 @@ foreach {iterm port} $targets {
   $iterm connect [dict get $outputs $port]
 }
 
-# placement, clock and scan
-# Each copy of the threshold takes a leaf of the configuration gate of its own and sits at that leaf's register
-# nearest to what it serves: the shadow copy towards the input word's threshold field, the active copy towards the
-# magnitude that it is compared with. A leaf qualifies if its driver is the tree's own tap buffer: the post-route
-# skew step makes some taps smaller to delay them, and run r11's revision B, whose shadow copy took the leaf of the
-# scale register nearest to the threshold field, a clkbuf_4 tap with 8 registers, failed sign-off on 216 ps of
-# clock-pin slew at tt (limit 150 ps) at that leaf's 18 registers. Among the qualifying leaves a copy takes the one
-# with the fewest registers, and between those the one whose register lies nearest to what it serves. Placed at
-# the mean of their connections instead, both copies landed 1,000 um from the comparison, and the wires across
-# took 99 buffers in the placement estimate (trial on run r6's layout). The other new cells are then placed at the
-# mean of their connections, and only the new cells are sized and buffered, to a margin that covers the placement
-# estimate.
+# placement and clock
+# The active copy takes the places on the leaves nearest to the magnitude that it is compared with, and the shadow
+# copy the rest, on the side of the input word's threshold field. Each flop sits at its leaf's register nearest to
+# what its copy serves. Placed at the mean of their connections instead, both copies landed 1,000 um from the
+# comparison, and the wires across took 99 buffers in the placement estimate (trial on run r6's layout). The other
+# new cells are then placed at the mean of their connections, and only the new cells are sized and buffered, to a
+# margin that covers the placement estimate.
 proc centre {insts} {
   set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
   set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
 proc nearest {insts point} {
-  lassign $point x y
   set best {}
   foreach inst $insts {
-    lassign [$inst getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $inst]
+    set far [distance [$inst getLocation] $point]
+    if {$best eq {} || $far < [lindex $best 0]} {
+      set best [list $far $inst]
     }
   }
   return [lindex $best 1]
@@ -125,124 +206,34 @@ proc nearest {insts point} {
 set served [dict create \
   shadow [lmap bit [lsort -integer [dict keys $data]] {if {$bit >= 32 && $bit < 42} {dict get $data $bit} else continue}] \
   active [lmap bit [lsort -integer [dict keys $magnitude]] {if {$bit >= 6} {dict get $magnitude $bit} else continue}]]
-set chains [eco::read_chains $::env(ECO_CHAINS)]
+set point [centre [dict get $served active]]
+set by_distance [lsort -integer -index 0 [lmap name [lsort -unique $places] {
+  list [distance [[nearest [dict get $leaves $name] $point] getLocation] $point] $name
+}]]
+set slots {}
+foreach entry $by_distance {
+  lappend slots {*}[lrepeat [dict get $taken_flops [lindex $entry 1]] [lindex $entry 1]]
+}
 set flops {}
-# the configuration gate's leaves: each net below its output that clocks registers, with those registers
-set config_gate [$block findInst u_input.u_config_gate.u_gate]
-if {$config_gate eq "NULL"} {
-  error "eco: no configuration clock gate"
-}
-set leaves [dict create]
-set pending [list [eco::pin_net $config_gate GCLK]]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} {
-      dict lappend leaves [$net getName] $inst
-    } else {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-}
-# Each copy's ten flops go into one chain as a run, right after the chain's flop nearest to the copy's leaf
-# register, and the two copies into different chains, so that the longest chain grows by ten. Put one at a time
-# into the shortest chains, as eco::join_chain does, the flops of revision B in run r11 had chain neighbours up to
-# 1.3 mm away, and the scan wires between took buffers and antenna diodes.
-proc chain_neighbour {chains register taken} {
-  set block [ord::get_db_block]
-  lassign [$register getLocation] x y
-  set best {}
-  set index 0
-  foreach chain $chains {
-    if {$index ni $taken} {
-      foreach name $chain {
-        set inst [$block findInst $name]
-        set data [[$inst findITerm D] getNet]
-        set tied [expr {$data ne "NULL" && [llength [lmap iterm [$data getITerms] {
-          if {[$iterm isOutputSignal] && [eco::kind [[[$iterm getInst] getMaster] getName]] eq "tie"} {set iterm} else continue
-        }]]}]
-        lassign [$inst getLocation] other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {!$tied && ($best eq {} || $distance < [lindex $best 0])} {
-          set best [list $distance $index $name]
-        }
-      }
-    }
-    incr index
-  }
-  return [lrange $best 1 2]
-}
-
-# Puts a new scan flop into a chain right after the named flop, ahead of the pin that took that flop's output.
-# Hold buffers on the way stay ahead of the new flop.
-proc join_chain_after {chains flop previous} {
-  set block [ord::get_db_block]
-  set index [lsearch -exact [lmap chain $chains {expr {$previous in $chain}}] 1]
-  set chain [lindex $chains $index]
-  set position [lsearch -exact $chain $previous]
-  set before [$block findInst $previous]
-  if {$position + 1 < [llength $chain]} {
-    set after [[$block findInst [lindex $chain $position+1]] findITerm SCD]
-  } else {
-    set after [[$block findInst scan_out_gate_$index] findITerm A]
-  }
-  set link [$after getNet]
-  set source [eco::driver_iterm $link]
-  while {$source ne {} && [eco::kind [[[$source getInst] getMaster] getName]] eq "buffer"} {
-    set source [eco::driver_iterm [[[$source getInst] findITerm A] getNet]]
-  }
-  if {$source eq {} || [$source getInst] ne $before} {
-    error "eco: chain $index does not run from $previous to [[$after getInst] getName]"
-  }
-  [$flop findITerm SCD] connect $link
-  $after disconnect
-  $after connect [[$flop findITerm Q] getNet]
-  [$flop findITerm SCE] connect [[$before findITerm SCE] getNet]
-  lset chains $index [linsert $chain $position+1 [$flop getName]]
-  return $chains
-}
-
-set taken {}
-set joined {}
-foreach register {shadow active} {
-  lassign [centre [dict get $served $register]] x y
-  set best {}
-  foreach name [lsort [dict keys $leaves]] {
-    if {$name in $taken} continue
-    set driver [[eco::driver_iterm [$block findNet $name]] getInst]
-    if {[[$driver getMaster] getName] ne $clock_tree_buffer} continue
-    set registers [dict get $leaves $name]
-    set inst [nearest $registers [list $x $y]]
-    lassign [$inst getLocation] other_x other_y
-    set key [list [llength $registers] [expr {abs($other_x - $x) + abs($other_y - $y)}]]
-    if {$best eq {} || [lindex $key 0] < [lindex $best 0 0] ||
-        [lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1]} {
-      set best [list $key $name $inst $driver]
-    }
-  }
-  if {$best eq {}} {
-    error "eco: no leaf of [$config_gate getName] driven by $clock_tree_buffer for the $register threshold"
-  }
-  lassign $best key name leaf driver
-  lappend taken $name
-  puts "eco: $register threshold beside [$leaf getName], on the leaf of [$driver getName] ([lindex $key 0] registers)"
-  set previous [chain_neighbour $chains $leaf $joined]
-  lappend joined [lindex $previous 0]
-  puts "eco: $register threshold in chain [lindex $previous 0] after [lindex $previous 1]"
-  foreach flop [dict values [dict get $threshold $register]] {
+set groups [dict create]
+foreach register {active shadow} share [list [lrange $slots 0 9] [lrange $slots 10 19]] {
+  set point [centre [dict get $served $register]]
+  for {set bit 0} {$bit < 10} {incr bit} {
+    set name [lindex $share $bit]
+    set leaf [nearest [dict get $leaves $name] $point]
+    set flop [dict get $threshold $register $bit]
     $flop setLocation {*}[$leaf getLocation]
     $flop setPlacementStatus PLACED
-    [$flop findITerm CLK] connect [eco::pin_net $leaf CLK]
-    set chains [join_chain_after $chains $flop [lindex $previous 1]]
-    set previous [list [lindex $previous 0] [$flop getName]]
+    [$flop findITerm CLK] connect [$block findNet $name]
     lappend flops $flop
+    dict lappend groups [list $register $name [$leaf getLocation]] $flop
   }
+}
+dict for {key members} $groups {
+  lassign $key register name location
+  set driver [[eco::driver_iterm [$block findNet $name]] getInst]
+  puts "eco: [llength $members] flops of the $register threshold on the leaf of [$driver getName], at\
+    [[nearest [dict get $leaves $name] $location] getName]"
 }
 # A new cell that drives only a register's data pin is that register's next-state logic and sits at the register,
 # so that only the data and the shared enables cross to it. Placed at the mean of its connections instead, each
@@ -260,6 +251,168 @@ foreach inst $others {
 }
 puts "eco: [llength $at_register] next-state cells placed at their registers"
 eco::place_near [lmap inst $others {if {$inst in $at_register} continue else {set inst}}]
+
+
+# scan
+# The new flops are shared out so that the chains end within one flop of each other, the plan's chains of nearly
+# equal length. Each chain takes its share as one run of one copy's flops, where the run adds the least wire:
+# between two of the chain's flops, or next to its scan_in pin or its scan_out gate, but never after a
+# synchroniser's first stage. With each copy's ten flops in one run in a chain of its own (commit bb68d7f), the
+# chains held 360 to 370 flops and failed the floorplan check (run r12); put one at a time after the nearest flop
+# of any chain at most one flop longer than the shortest, the flops had chain neighbours up to 1,434 um away (trial
+# e12). The chains are joined once the other new cells are placed, so that the scan links don't draw them.
+proc first_stage {inst} {
+  set data [[$inst findITerm D] getNet]
+  return [expr {$data ne "NULL" && [llength [lmap iterm [$data getITerms] {
+    if {[$iterm isOutputSignal] && [eco::kind [[[$iterm getInst] getMaster] getName]] eq "tie"} {set iterm} else continue
+  }]]}]
+}
+# the chain's items as {x y open}: its scan_in pin, its flops and its scan_out gate, open where a run may follow
+proc chain_items {chains index} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+  set items [list [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 1]]
+  foreach name [lindex $chains $index] {
+    set inst [$block findInst $name]
+    lappend items [concat [$inst getLocation] [expr {![first_stage $inst]}]]
+  }
+  lappend items [concat [[$block findInst scan_out_gate_$index] getLocation] 0]
+  return $items
+}
+# the least wire that a run at the point adds to the chain, and the number of the chain's flops ahead of it there
+proc insertion {items point} {
+  set best {}
+  for {set position 0} {$position < [llength $items] - 1} {incr position} {
+    set before [lindex $items $position]
+    if {![lindex $before 2]} continue
+    set after [lindex $items $position+1]
+    set cost [expr {[distance $before $point] + [distance $point $after] - [distance $before $after]}]
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $position]
+    }
+  }
+  return $best
+}
+# Puts a new scan flop into a chain behind the given number of its flops, ahead of the pin that took the output
+# of the item before: the next flop's scan input, or the scan_out gate. Hold buffers on the way stay ahead of the
+# new flop.
+proc join_chain_at {chains index position flop} {
+  set block [ord::get_db_block]
+  set chain [lindex $chains $index]
+  if {$position < [llength $chain]} {
+    set after [[$block findInst [lindex $chain $position]] findITerm SCD]
+  } else {
+    set after [[$block findInst scan_out_gate_$index] findITerm A]
+  }
+  set link [$after getNet]
+  set net $link
+  set source [eco::driver_iterm $net]
+  while {$source ne {} && [eco::kind [[[$source getInst] getMaster] getName]] eq "buffer"} {
+    set net [[[$source getInst] findITerm A] getNet]
+    set source [eco::driver_iterm $net]
+  }
+  if {$position > 0} {
+    set before [$block findInst [lindex $chain $position-1]]
+    set found [expr {$source ne {} && [$source getInst] eq $before}]
+    set enable [[$before findITerm SCE] getNet]
+  } else {
+    set before "scan_in\[$index\]"
+    set found [expr {$source eq {} && "scan_in\[$index\]" in [lmap bterm [$net getBTerms] {$bterm getName}]}]
+    set enable [[[$after getInst] findITerm SCE] getNet]
+  }
+  if {!$found} {
+    error "eco: chain $index does not run from $before to [[$after getInst] getName]"
+  }
+  [$flop findITerm SCD] connect $link
+  $after disconnect
+  $after connect [[$flop findITerm Q] getNet]
+  [$flop findITerm SCE] connect $enable
+  lset chains $index [linsert $chain $position [$flop getName]]
+  return $chains
+}
+
+proc combinations {items count} {
+  if {$count == 0} {
+    return [list {}]
+  }
+  set result {}
+  for {set index 0} {$index <= [llength $items] - $count} {incr index} {
+    foreach rest [combinations [lrange $items $index+1 end] [expr {$count - 1}]] {
+      lappend result [concat [list [lindex $items $index]] $rest]
+    }
+  }
+  return $result
+}
+
+set chains [eco::read_chains $::env(ECO_CHAINS)]
+set lengths [lmap chain $chains {llength $chain}]
+set total [expr {[tcl::mathop::+ {*}$lengths] + [llength $flops]}]
+set base [expr {$total / [llength $chains]}]
+set indices [lsearch -all [lrepeat [llength $chains] x] x]
+# each copy's flops, and the cheapest run of that copy in each chain, at any of the copy's leaves
+set members [dict create]
+set costs [dict create]
+dict for {key group} $groups {
+  dict lappend members [lindex $key 0] {*}$group
+}
+foreach index $indices {
+  set items [chain_items $chains $index]
+  foreach register {shadow active} {
+    set best {}
+    dict for {key group} $groups {
+      if {[lindex $key 0] ne $register} continue
+      lassign [insertion $items [lindex $key 2]] cost position
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $position [lindex $key 2]]
+      }
+    }
+    dict set costs $index $register $best
+  }
+}
+# Each chain takes its share from one copy. Of the ways to choose the chains that end one flop longer and the
+# copy that each chain takes from, with each copy's flops all used, the one with the least added wire is taken.
+set best {}
+foreach longer [combinations $indices [expr {$total % [llength $chains]}]] {
+  set need [lmap index $indices {expr {$base + ($index in $longer) - [lindex $lengths $index]}}]
+  if {[tcl::mathfunc::min {*}$need] < 0} continue
+  for {set mask 0} {$mask < (1 << [llength $chains])} {incr mask} {
+    set cost 0
+    set counts {shadow 0 active 0}
+    foreach index $indices {
+      set register [expr {$mask >> $index & 1 ? "active" : "shadow"}]
+      dict incr counts $register [lindex $need $index]
+      incr cost [lindex [dict get $costs $index $register] 0]
+    }
+    if {[dict get $counts shadow] != [llength [dict get $members shadow]] ||
+        [dict get $counts active] != [llength [dict get $members active]]} continue
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $mask $need]
+    }
+  }
+}
+if {$best eq {}} {
+  error "eco: no share of the threshold flops gives chains within one flop of each other"
+}
+lassign $best cost mask need
+set dbu [$block getDbUnitsPerMicron]
+puts [format "eco: the runs add %.0f um of scan wire" [expr {double($cost) / $dbu}]]
+# A chain's run takes the copy's flops nearest to its place, from the leaf there first.
+foreach index $indices {
+  set register [expr {$mask >> $index & 1 ? "active" : "shadow"}]
+  lassign [dict get $costs $index $register] cost position location
+  set left [dict get $members $register]
+  set order [lsort -integer -index 0 [lmap flop $left {list [distance [$flop getLocation] $location] $flop}]]
+  set run [lmap entry [lrange $order 0 [lindex $need $index]-1] {lindex $entry 1}]
+  dict set members $register [lmap flop $left {if {$flop in $run} continue else {set flop}}]
+  set ahead [expr {$position ? [lindex $chains $index $position-1] : "scan_in\[$index\]"}]
+  puts [format "eco: %d flops of the %s threshold into chain %d after %s, %.0f um more wire" [llength $run] \
+    $register $index $ahead [expr {double($cost) / $dbu}]]
+  foreach flop $run {
+    set chains [join_chain_at $chains $index $position $flop]
+    incr position
+  }
+}
+puts "eco: chains of [join [lmap chain $chains {llength $chain}] {, }] flops"
 
 # long wires
 # The change's nets that cross the block are buffered here, where the sinks lie close together: a buffer beside
@@ -280,6 +433,14 @@ foreach inst $eco::added {
     lappend wired [$net getName]
   }
 }
+proc sink_spread {sinks} {
+  set middle [centre [lmap iterm $sinks {$iterm getInst}]]
+  set spread 0
+  foreach iterm $sinks {
+    set spread [expr {max($spread, [distance [[$iterm getInst] getLocation] $middle])}]
+  }
+  return [list $middle $spread]
+}
 set buffered 0
 foreach name [lsort -unique $wired] {
   set net [$block findNet $name]
@@ -287,14 +448,19 @@ foreach name [lsort -unique $wired] {
   if {$driver eq {}} continue
   set sinks [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
   if {![llength $sinks] || [llength $sinks] > 50} continue
-  set middle [centre [lmap iterm $sinks {$iterm getInst}]]
-  set spread 0
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    set spread [expr {max($spread, abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1]))}]
-  }
   set start [[$driver getInst] getLocation]
-  set length [expr {(abs([lindex $middle 0] - [lindex $start 0]) + abs([lindex $middle 1] - [lindex $start 1])) / $dbu}]
+  lassign [sink_spread $sinks] middle spread
+  # A net whose other sinks lie within reach of its driver, such as a new flop's output that also takes a scan
+  # link to a far chain, is buffered to its far sinks alone.
+  if {$spread > $eco_wire_spread * $dbu} {
+    set far [lmap iterm $sinks {
+      if {[distance [[$iterm getInst] getLocation] $start] > $eco_wire_reach * $dbu} {set iterm} else continue
+    }]
+    if {![llength $far] || [llength $far] == [llength $sinks]} continue
+    set sinks $far
+    lassign [sink_spread $sinks] middle spread
+  }
+  set length [expr {[distance $middle $start] / $dbu}]
   if {$spread > $eco_wire_spread * $dbu || $length <= $eco_wire_reach} continue
   set stages [expr {int(ceil($length / $eco_wire_reach))}]
   set loads [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
