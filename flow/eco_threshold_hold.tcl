@@ -60,18 +60,21 @@ while {[llength $pending]} {
 # Leaves by arrival
 # The twenty threshold flops join the configuration gate's leaves one at a time, on ECO 1's extracted timing at
 # ss (the flow's nominal extraction, written with its final database): each flop goes to the leaf whose registers
-# then arrive earliest, with the flops that the leaf has taken so far as extra load on its net, so long as its
-# clock-pin slew at ss stays within eco_leaf_slew. A leaf qualifies if its driver is the tree's own tap buffer:
-# the post-route skew step makes some taps smaller to delay them, and run r11's revision B, whose shadow copy took
-# a clkbuf_4 tap with 8 registers, failed sign-off on 216 ps of clock-pin slew at tt (limit 150 ps) at that
-# leaf's 18 registers. Chosen by register count and distance instead, each copy took a leaf of one register that
-# arrived within 25 ps of the tree's latest sink, and with its ten flops the active copy's leaf came out latest:
-# revision B's skew at ss was 393.7 ps against revision A's 275.5 ps (run r12). Ten flops put 73 fF on a leaf in
-# revision B of run r11 (clock_tap15511, whose delay at ss rose by 90 ps once routed); on ECO 1's extraction that
-# load gives the same leaf 99 ps more arrival at ss, and clock_tap15512, whose 17 registers arrive 134 ps earlier,
-# 48 ps more, with 194 ps of slew at ss and 129 ps at tt.
+# then arrive earliest, so long as the leaf's clock-pin slew at ss stays within eco_leaf_slew. A leaf qualifies if
+# its driver is the tree's own tap buffer: the post-route skew step makes some taps smaller to delay them, and run
+# r11's revision B, whose shadow copy took a clkbuf_4 tap with 8 registers, failed sign-off on 216 ps of clock-pin
+# slew at tt (limit 150 ps) at that leaf's 18 registers. Chosen by register count and distance instead, each copy
+# took a leaf of one register that arrived within 25 ps of the tree's latest sink, and with its ten flops the
+# active copy's leaf came out latest: revision B's skew at ss was 393.7 ps against revision A's 275.5 ps (run
+# r12).
+# The flops that a leaf has taken are eco_flop_load each on its net (ten put 79 fF on clock_tap15512 in run r13).
+# set_load on a net replaces its extracted parasitics with its pins and that load, so a leaf's figure with its
+# flops is its extracted one plus the difference that the load makes in that lumped model. Read directly, the
+# lumped model put run r13's ten active flops on clock_tap15512 at 0.194 ns of clock-pin slew at ss and 0.129 ns at
+# tt, and the routed leaf read 0.241 and 0.163 ns, over sign-off's 150 ps at tt; with the difference it reads 0.230
+# and 0.154 ns. eco_leaf_slew at ss keeps such a leaf about 15 ps under the limit at tt once routed.
 set eco_flop_load 0.0073
-set eco_leaf_slew 0.200
+set eco_leaf_slew 0.190
 read_spef -corner ss [file rootname $stage_input].spef
 proc leaf_timing {registers} {
   set arrival 0.0
@@ -89,9 +92,13 @@ foreach name [lsort [dict keys $leaves]] {
   if {[[$driver getMaster] getName] eq $clock_tree_buffer} {
     lappend candidates $name
     dict set taken_flops $name 0
-    lassign [leaf_timing [dict get $leaves $name]] arrival slew
+    set registers [dict get $leaves $name]
+    set extracted [leaf_timing $registers]
+    set_load 0 [get_nets $name]
+    set lumped [leaf_timing $registers]
+    dict set offset $name [lmap value $extracted base $lumped {expr {$value - $base}}]
     puts [format "eco: leaf %s of %s, %d registers, arrival %.3f ns, slew %.3f ns at ss" $name [$driver getName] \
-      [llength [dict get $leaves $name]] $arrival $slew]
+      [llength $registers] {*}$extracted]
   }
 }
 set places {}
@@ -100,7 +107,9 @@ for {set count 0} {$count < 20} {incr count} {
   foreach name $candidates {
     set load [expr {([dict get $taken_flops $name] + 1) * $eco_flop_load}]
     set_load $load [get_nets $name]
-    lassign [leaf_timing [dict get $leaves $name]] arrival slew
+    lassign [lmap value [leaf_timing [dict get $leaves $name]] shift [dict get $offset $name] {
+      expr {$value + $shift}
+    }] arrival slew
     set_load [expr {$load - $eco_flop_load}] [get_nets $name]
     if {$slew <= $eco_leaf_slew && ($best eq {} || $arrival < [lindex $best 0])} {
       set best [list $arrival $slew $name]
