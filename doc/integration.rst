@@ -107,7 +107,10 @@ Run r10 (commit 2682c19) built the same flow with the other mirroring of one fli
 In release 1.1 ECO 1 reads the same figures, and revision B 380.5, 185.0 and 134.1 ps at ss, tt and ff (insertion
 3570.7 to 3951.2 ps at ss): its active threshold copy's 10 flops are the latest sinks. Release 1.2 (commit bb68d7f)
 keeps release 1.1's revision A and ECO 1, and its revision B (run r12, record ``runs/r12_eco2_rebuild.rst``) reads
-393.7, 190.3 and 134.4 ps (insertion 3566.2 to 3959.9 ps at ss), for the same reason.
+393.7, 190.3 and 134.4 ps (insertion 3566.2 to 3959.9 ps at ss), for the same reason. Release 1.3 (commit db7df6c) keeps them too,
+and its revision B (run r14, record ``runs/r13_r14_eco2_leaves.rst``) reads 299.0, 179.5 and 136.0 ps (insertion
+3567.9 to 3866.9 ps at ss): its threshold flops joined the configuration gate's leaves by their arrival, and those
+leaves are still its latest sinks.
 
 The specification's skew target of 250 ps at ss is not met. Sign-off's clock check still passes, because it
 only holds the registers on port paths within 500 ps of the mean arrival (150 ps at ss in run r9).
@@ -154,7 +157,8 @@ drive it from any domain.
 In functional use ``scan_mode`` and ``scan_en`` must be low, and ``scan_out`` then reads 0. The functional SDC
 holds ``scan_mode`` at 0 but times ``scan_en`` and ``scan_in`` as ordinary inputs of ``clk``. For scan, the tester
 sets ``scan_mode`` high. With ``scan_en`` also high, ``test_clk`` clocks every flip-flop and the eight chains (359
-to 360 flops each in run r9 and in revision A of release 1.2; 360 to 370 in revision B of release 1.2) shift from
+to 360 flops each in run r9 and in revision A of releases 1.2 and 1.3; 360 to 370 in revision B of release 1.2,
+362 to 363 in revision B of release 1.3) shift from
 ``scan_in[i]`` to ``scan_out[i]``. Capture runs on ``clk`` with
 ``scan_en`` low. The tester stops both clocks while it changes ``scan_en``. With ``scan_mode`` high the
 synchroniser is bypassed, so ``rst_n`` acts directly and must rise at least a quarter period before a rising edge
@@ -243,17 +247,24 @@ B           the abstract is identical to revision A's. In the ss model (tt and f
             by at most 28.4 ps (16.6, 7.7), and every other arc by at most 23 ps
 ==========  =====================================================================================================
 
+Release 1.3's revision B (run r14), by the same script on its models against those of release 1.1's revision A:
+the abstract is identical. ``scan_in[7]``'s setup arc grows by 563 ps at ss (333 at tt, 195 at ff) and its hold arc
+falls by 466 ps (260, 162), since chain 7 now starts with two threshold flops 1.2 mm from the pin.
+``scan_en``'s worst setup arc grows by 185 ps (103, 62) and the clock's latest insertion by 20.0 ps (2.9, 1.7);
+every other arc changes by at most 10 ps at ss.
+
 Each revision's SDCs name their own reference register: in release 1.0 ``result_lateral[3]_reg`` in revision A,
 ``result_magnitude[2]_reg`` in ECO 1, ``u_tile_writer.quad[2].post_data[19]_reg`` in revision B; in release 1.1
 ``u_phase.iteration[7].y_in[13]_reg``, ``u_phase.iteration[9].y_in[18]_reg`` and
 ``u_phase.iteration[5].angle_path.z_in[3]_reg``; revision B of release 1.2 names
-``u_phase.iteration[1].y_in[18]_reg``. In release 1.0 the registers' mean arrival for ``clk`` is the
+``u_phase.iteration[1].y_in[18]_reg``, and revision B of release 1.3 ``u_phase.iteration[1].x_in[19]_reg``. In release 1.0 the registers' mean arrival for ``clk`` is the
 same in ECO 1 as in revision A within 1 ps, and 12 ps later at ss in revision B (3.726 ns; 2.051 at tt, 1.340 at
 ff), since the 20 threshold flops joined the tree; in release 1.1 the same holds for ECO 1, and revision B's mean
 is 17 ps later at ss (3.718 ns; 2.075 at tt, 1.408 at ff). The SDC headers give the means that the port budgets'
 reference is chosen by (revision A and ECO 1 of release 1.1 3.585, 1.966 and 1.296 ns at ss, tt and ff; revision B
-of release 1.2 3.594, 1.970 and 1.299 ns). They are written in a session with all three corners loaded, and revision
-B's equal those of a session with its ss or ff corner alone (3.594 and 1.299 ns).
+of release 1.2 3.594, 1.970 and 1.299 ns; revision B of release 1.3 3.602, 1.975 and 1.301 ns). They are written in
+a session with all three corners loaded, and revision B's equal those of a session with its ss or ff corner alone
+(release 1.2: 3.594 and 1.299 ns; release 1.3: 3.602 and 1.301 ns).
 
 Outline, pins, macros, grid, clock tree and scan order are frozen for the ECOs, so the abstract's pins and
 straps stay the same. Netlist, GDS, parasitics and model numbers change, the scan chains take any new

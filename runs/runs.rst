@@ -81,6 +81,15 @@ r12    bb68d7f  revision B rebuilt on     +0.095    0         +0.052    0       
                 run r11's ECO 1 layout                                                   ECO cells by the own
                 (SIGNOFF PASS; own                                                       count, 394 ps of clock
                 chain balance missed)                                                    skew at ss
+r13    f8ecb90  revision B rebuilt on     +0.041    0         +0.050    0         not    262 ECO cells by the
+                run r11's ECO 1 layout                                            run    own count, 293 ps of
+                (sign-off failed on                                                      clock skew at ss
+                clock-pin slew, stopped
+                in DRC)
+r14    db7df6c  revision B rebuilt on     +0.029    0         +0.053    0         clean  0.457 mm2 cells, 295
+                run r11's ECO 1 layout                                                   ECO cells by the own
+                (SIGNOFF PASS)                                                           count, 299 ps of clock
+                                                                                         skew at ss
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 
 Run r2 took the RTL of eb3cccf with the first versions of the clock tree and routing scripts, which were not
@@ -92,7 +101,7 @@ Records: ``p2_trial_placement.rst``, ``p3_lane_pipeline.rst``, ``r2_first_route.
 ``r4_make_signoff.rst``, ``r5_eco_rerun.rst``, ``c1_balanced_tree.rst``, ``c2_marked_clock_nets.rst``,
 ``r6_closure.rst``, ``eco1_step_clamp.rst``, ``eco2_low_correlation_hold.rst``, ``r8_release.rst``,
 ``r9_release.rst``, ``t1_t4_tree_trials.rst``, ``r10_release.rst``, ``r11_release.rst``,
-``t5_spare_gates.rst``, ``r12_eco2_rebuild.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
+``t5_spare_gates.rst``, ``r12_eco2_rebuild.rst``, ``r13_r14_eco2_leaves.rst``. Runs c1 and c2 are trials of the clock tree on run r4's placement, judged at global route
 with global-route parasitics (their hold is at ff in the same session). Run r6 is ``make final`` from a clean
 clone of bffe4f7, then ``make signoff`` after a pull to 0d17426, which changed no input of a layout stage. Run
 r7 is the release run in the same clone: ``make signoff`` after a pull to 01fd703 signed off revision A again,
@@ -147,3 +156,11 @@ script only, with ``make signoff-eco2 SIGNOFF_ARGS=--record``, ``make loop-lengt
 ``r12_eco2_rebuild.rst``). Its row gives revision B's figures. Trials e8 to e12 of ECO 2's first round, and the
 repeats of ECO 1's and revision B's stages, are in the same record. Release 1.2 is run r11's revision A and ECO 1
 with run r12's revision B.
+
+Runs r13 and r14 rebuilt revision B alone on run r11's ECO 1 layout, with ECO 2's stage of commits f8ecb90 and
+db7df6c, which put the threshold flops on leaves chosen by their arrival and share them out over the chains to
+362 and 363 flops (record ``r13_r14_eco2_leaves.rst``). Run r13 ran in run r11's release clone, and its sign-off
+failed on clock-pin slew at tt and was stopped in its DRC; run r14 ran in a fresh clone whose build folder holds hard
+links to run r11's revision A and ECO 1 folders. Their rows give revision B's figures. Release 1.3 is run r11's
+revision A and ECO 1 with run r14's revision B. Trial e13, the first round of ECO 2's stage with one more long-wire buffer at
+the sinks, is in the same record.

@@ -34,18 +34,18 @@ dse_eco1,timed_endpoints,15648
 dse_eco1,wire_length_um,2.08943e+06
 dse_eco2,bench_latency_cycles,354
 dse_eco2,bench_slot_cycles,352
-dse_eco2,cell_area_um2,456432
+dse_eco2,cell_area_um2,456912
 dse_eco2,core_area_um2,5.17028e+06
 dse_eco2,die_area_um2,5.27291e+06
-dse_eco2,eco_cells,209
+dse_eco2,eco_cells,231
 dse_eco2,excepted_endpoints,436
 dse_eco2,exceptions,7
-dse_eco2,hold_slack_ns,0.052424
+dse_eco2,hold_slack_ns,0.052526
 dse_eco2,kernels_per_s,227273
 dse_eco2,max_delays_ns,25
 dse_eco2,period_ns,12.5
-dse_eco2,power_mw,108.215
-dse_eco2,setup_slack_ns,0.095007
+dse_eco2,power_mw,108.25
+dse_eco2,setup_slack_ns,0.028823
 dse_eco2,synth_cells,67633
 dse_eco2,timed_endpoints,15788
-dse_eco2,wire_length_um,2.13376e+06
+dse_eco2,wire_length_um,2.14325e+06
