@@ -175,8 +175,12 @@ stage script of commit db7df6c with one line changed) puts one more buffer at th
 round alone, on the same inputs in a folder of its own (04:19 to 04:52), placed 61 long-wire buffers instead of
 41 and changed 237 cells before routing, and the antenna repair after routing put 31 and 1 diodes instead of 69
 and 3: 269 cells by the own count after the round, against run r14's 289 after its first round. The clusters left
-are on two threshold flops' outputs that carry scan links (6 and 4 diodes). Its later rounds and a sign-off were
-not run, and it is not in release 1.3.
+are on two threshold flops' outputs that carry scan links (6 and 4 diodes). The same change then ran as ``make
+signoff-eco2`` in a third fresh clone with hard links to run r11's revision A and ECO 1 folders, from 04:59: its
+placed change and first round are equal byte for byte to the trial's, round 2 changed 10 cells and round 3 two, no
+diode in either, and after round 3 the own count reads 278 (254 added, 32 of them antenna diodes, 24 resized),
+against run r14's 295. Its round 4 and its sign-off had not ended when this record was written, so the change is
+not in release 1.3.
 
 Before and after
 ----------------

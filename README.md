@@ -172,7 +172,8 @@ Open:
   release 1.3's leaves and chains bring more long wires than release 1.2's runs of ten flops did. Trial e13 (change
   kept as `runs/e13_sink_buffers.patch`, first round only) adds one long-wire buffer at the sinks, so that the
   long wires no longer end at small gates: 32 diodes instead of 72 and 269 cells after the first round against
-  run r14's 289. It is not in release 1.3; adopting it needs revision B rebuilt and signed off again.
+  run r14's 289, and 278 after round 3 when run further through `make signoff-eco2` (its round 4 and sign-off
+  had not ended at this commit). It is not in release 1.3; adopting it needs that run signed off.
 - Revision B's setup margin is +0.029 ns at ss, on the low-correlation hold's path from `final_zero_reg` into
   `u_tracker.seed[11]_reg` (run r14; +0.041 ns in run r13, and +0.095 ns on the step clamp's path in run r12).
   The ECO rounds repair to a setup margin of 0.02 ns (`flow/eco.tcl`), so the change's paths close just above it.
