@@ -289,10 +289,33 @@ module dse_refine (
         end
     end
 
+    // The bound is checked in functional use and in capture after a reset. In shift, scan_en opens the unit's
+    // clock gate and test_clk clocks it from whatever the chains hold, and a capture after a shift starts from
+    // that state, so the check is off while scan_en is high and from then until the next reset. Synthesis
+    // removes assertions (chformal -remove) but numbers its cells in the order that it reads them, so it reads
+    // the check as the frozen RTL has it, and its netlist stays that of the frozen RTL.
+`ifndef SYNTHESIS
+    reg shifted;
+
+    always @(posedge refine_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shifted <= 1'b0;
+        end else if (scan_en) begin
+            shifted <= 1'b1;
+        end
+    end
+
+    always @(posedge refine_clk) begin
+        if (rst_n & ~scan_en & ~shifted & first_next) begin
+            assert (loop_gap <= 4'd13);
+        end
+    end
+`else
     always @(posedge refine_clk) begin
         if (rst_n & first_next) begin
             assert (loop_gap <= 4'd13);
         end
     end
+`endif
 
 endmodule
