@@ -26,9 +26,10 @@ Port           Direction  Width  Edge    Function
 ``out_data``   output     64     east    result
 =============  =========  =====  ======  =========================================================
 
-All inputs are sampled and all outputs change on the rising edge of ``clk``. Cycle numbers below count
-``clk`` cycles. A word is "at the pins in cycle t" when ``in_valid`` is high during cycle t, so that it is
-sampled by the rising edge at the end of cycle t.
+All inputs are sampled and all outputs change on the rising edge of ``clk``. Cycle numbers below count ``clk``
+cycles. In functional use ``clk`` must run without pause, because the SRAM macros' views give a minimum period
+and pulse width but no behaviour for a stopped clock. A word is "at the pins in cycle t" when ``in_valid`` is
+high during cycle t, so that it is sampled by the rising edge at the end of cycle t.
 
 Input word
 ----------
@@ -113,8 +114,9 @@ any                                          configuration       see configurati
 any                                          unknown kind        discarded
 ===========================================  ==================  ============================================
 
-So a kernel one word short or one word over is dropped, and the block is in step again from the next
-kernel that starts with a pre-frame word.
+So a kernel one word short, or with a pre-frame word too many, is dropped. A post-frame word after a complete
+kernel is discarded and sets the framing flag. The block is in step again from the next kernel that starts
+with a pre-frame word.
 
 Spacing
 -------
@@ -123,7 +125,7 @@ A kernel whose last word comes fewer than 352 cycles after the last word of the 
 an overrun. It is dropped with the overrun flag, and the bank does not toggle, so the bank that is still
 being read is never written. The spacing is counted only between accepted kernels, across line starts. The
 first kernel after reset is never an overrun. For example, last words at cycles 0, 352 and 703 are accepted,
-accepted and dropped, and a fourth at 704 is accepted.
+accepted and dropped, and a fourth at 991 is accepted, because the spacing counts from the kernel at 352.
 
 Configuration
 -------------
@@ -188,11 +190,11 @@ and the seed, and sets the configuration to its defaults (``scale`` 10430, pendi
 It does not clear the memories or the datapath registers. ``rst_n`` must stay low for at least 2 cycles of
 ``clk``.
 
-While ``rst_n`` is low, and in the first two cycles with ``rst_n`` high, ``in_valid`` is ignored and
-``out_valid`` is low. The first word that is accepted is the one at the pins in the third cycle after the
-release. For example, with ``rst_n`` high from cycle r on, a word in cycle r + 1 is lost and a word in cycle
-r + 2 is accepted. The first accepted kernel after reset is the first of a line, because the pending line
-start is set, and no result of a kernel that completed before reset ever appears.
+``rst_n`` is released in cycle r when it is high at the rising edge that ends cycle r. While ``rst_n`` is low,
+and in cycles r and r + 1, ``out_valid`` is low. Words in cycles r and r + 1 are ignored, and the word in cycle
+r + 2 is the first accepted. A release close to that edge may count in cycle r + 1. The first accepted kernel
+after reset is the first of a line, because the pending line start is set, and no result of a kernel that
+completed before reset ever appears.
 
 A reset in the middle of traffic leaves no trace: the stream restarts as after power-up, from a word that
 starts a kernel. A source that resets the block in mid-kernel must therefore resend that kernel whole.
@@ -229,12 +231,15 @@ during shift. With ``scan_mode`` high the reset synchroniser is bypassed, so ``r
 runs on ``clk`` with ``scan_en`` low. The tester stops both clocks while it changes ``scan_en``.
 
 With ``scan_mode`` high and ``scan_en`` low the block works as in functional use, except that the reset acts
-without the synchroniser. The word in the first cycle with ``rst_n`` high is then accepted, and no cycle is
-lost. ``rst_n`` must rise at least a quarter period before the rising edge that ends that cycle.
+without the synchroniser. The word in cycle r is then accepted, and no cycle is lost. ``rst_n`` must rise at
+least a quarter period before the rising edge that ends that cycle.
+
+To return to functional use, the tester stops the clocks, lowers ``scan_en`` and then ``scan_mode``, and resets
+the block as in functional use.
 
 ``scan_out`` is 0 whenever ``scan_mode`` is low, because each chain's last flip-flop reaches its pin through
-a gate that ``scan_mode`` opens. The chains
-and their lengths are listed in the specification, section Scan.
+a gate that ``scan_mode`` opens. The chains and their lengths are listed in the integration notes, section
+Reset and scan.
 
 Revisions
 ---------

@@ -130,9 +130,9 @@ bits. Passes 1 and 2 each correlate at their shift, and the phase of the summed 
     d       = (z12 + 128) >>> 8
     s(p+1)  = sat_12(s(p) + d)
 
-A limited seed, s2 or s3 sets the margin flag of the kernel. Pass 3 correlates at s3, and its five vectors
-(the sum, then lanes 0 to 3) go through the CORDIC with 16 iterations, giving ``z16_q`` for each lane and
-``x16`` of the sum with its normalization shift ``n_sum``. Then::
+A seed, s2 or s3 that sat_12 changes sets the margin flag of the kernel (2047 and -2048 themselves do not).
+Pass 3 correlates at s3, and its five vectors (the sum, then lanes 0 to 3) go through the CORDIC with 16
+iterations, giving ``z16_q`` for each lane and ``x16`` of the sum with its normalization shift ``n_sum``. Then::
 
     axial       = sat_16(s3 + ((z16_0 + z16_1 + z16_2 + z16_3 + 512) >>> 10))
     lateral     = sat_12((z16_1 + z16_3 - z16_0 - z16_2 + 1024) >>> 11)
