@@ -182,7 +182,7 @@ $(B)/reports/route.png: $(B)/final.odb flow/image.tcl
 # CI: through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or
 # unconnected supplies, then the floorplan and scan targets
 ci-flow: $(B)/4_place_global.odb
-	for mode in func shift; do \
+	for mode in func shift bypass; do \
 	  MODE=$$mode $(OPENROAD) -exit -no_splash flow/ci_checks.tcl > $(B)/logs/ci_checks_$$mode.log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|ci checks)" -A3 $(B)/logs/ci_checks_$$mode.log; test $$status -eq 0 || exit 1; \
 	done

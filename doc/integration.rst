@@ -31,8 +31,8 @@ timing model    ``dse_ss_100C_1v60.lib``,               ``write_timing_model`` i
 netlist         ``dse.v``                               the final netlist, without fill and tap cells
 parasitics      ``dse_<corner>.spef``                   OpenRCX with the PDK's calibrated rules: maximum RC at ss,
                                                         nominal at tt, minimum at ff
-constraints     ``dse_func.sdc``, ``dse_shift.sdc``     the mode's constraints as the timer holds them, written back
-                                                        with every variable and port budget resolved to a number
+constraints     ``dse_func.sdc``, ``dse_shift.sdc``,    the mode's constraints as the timer holds them, written back
+                ``dse_bypass.sdc``                      with every variable and port budget resolved to a number
 ==============  ======================================  ==============================================================
 
 Each timing model is written in a session that has loaded its own corner alone, because with several corners
@@ -150,19 +150,24 @@ Reset and scan
 --------------
 
 ``rst_n`` asserts asynchronously and is released through a two-flop synchroniser on the multiplexed clock. It must
-stay low for at least 2 cycles of ``clk``. The SDCs bound only the assertion, by a ``set_max_delay`` that ignores
-clock latency (5.0 ns in the functional mode and 20 ns in shift), and have no hold check on it, so the top can
-drive it from any domain.
+stay low for at least 2 cycles of ``clk``. The functional and shift SDCs bound only the assertion, by a
+``set_max_delay`` that ignores clock latency (5.0 ns in the functional mode and 20 ns in shift), and have no hold
+check on it, so the top can drive it from any domain.
 
 In functional use ``scan_mode`` and ``scan_en`` must be low, and ``scan_out`` then reads 0. The functional SDC
 holds ``scan_mode`` at 0 but times ``scan_en`` and ``scan_in`` as ordinary inputs of ``clk``. For scan, the tester
-sets ``scan_mode`` high. With ``scan_en`` also high, ``test_clk`` clocks every flip-flop and the eight chains (359
-to 360 flops each in run r9 and in revision A of releases 1.2 and 1.3; 360 to 370 in revision B of release 1.2,
-362 to 363 in revision B of release 1.3) shift from
-``scan_in[i]`` to ``scan_out[i]``. Capture runs on ``clk`` with
-``scan_en`` low. The tester stops both clocks while it changes ``scan_en``. With ``scan_mode`` high the
-synchroniser is bypassed, so ``rst_n`` acts directly and must rise at least a quarter period before a rising edge
-of ``clk``. The SRAMs are outside the chains, and their chip selects are held inactive while ``scan_en`` is high.
+sets ``scan_mode`` high. With ``scan_en`` also high, ``test_clk`` clocks every flip-flop and the eight chains shift
+from ``scan_in[i]`` to ``scan_out[i]``. They hold 359 to 360 flops each in revision A and ECO 1, and 362 to 363 in
+revision B. Capture runs on ``clk`` with ``scan_en`` low. The tester stops both clocks while it changes
+``scan_en``. The SRAMs are outside the chains, and their chip selects are held inactive while ``scan_en`` is high.
+
+With ``scan_mode`` high the synchroniser is bypassed, so ``rst_n`` reaches every reset pin directly and its release
+is a synchronous input of ``clk``. ``rst_n`` must rise from 5.0 ns to 8.0 ns after the rising edge of ``clk``
+that begins the cycle of release, both taken at the pins. The bypass mode's SDC (``scan_mode`` 1,
+``scan_en`` 0, ``clk`` at 12.5 ns) times that release in every revision, with recovery and removal at every reset
+pin. Like the other port budgets it counts from the registers' mean clock arrival, from 1.3 ns to 6.8 ns after it.
+That mean lies at most 3.61 ns after the ``clk`` pin at ss and at least 1.29 ns after it at ff (the SDC headers),
+so the timed window covers 4.91 to 8.09 ns after the pin edge at every corner, and the window above lies inside it.
 The specification (section Clocks, reset and scan) and the interface description (section Scan) give the details.
 
 Power
@@ -209,7 +214,8 @@ What the views leave out
   closed with 5% on cells and nets, 10% on the SRAMs, and 375 ps of setup and 50 ps of hold uncertainty. The top
   applies its own.
 * The models are of the functional mode. ``test_clk``, ``scan_mode`` and ``scan_out`` have no arcs, and shift
-  timing is given only by ``dse_shift.sdc``. ``rst_n`` has only a setup arc against ``clk``.
+  timing is given only by ``dse_shift.sdc``. ``rst_n`` has only a setup arc against ``clk``, and its window in
+  capture with ``scan_mode`` high only by ``dse_bypass.sdc``.
 * The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C), which the flow copies to every corner at run time,
   with the SDC's 10% derate. Every timing figure through a macro is an estimate. The models carry no power data.
 * The abstract has no antenna data. The top's antenna check sees no gate area behind the block's input pins, so

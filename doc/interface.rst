@@ -231,8 +231,8 @@ during shift. With ``scan_mode`` high the reset synchroniser is bypassed, so ``r
 runs on ``clk`` with ``scan_en`` low. The tester stops both clocks while it changes ``scan_en``.
 
 With ``scan_mode`` high and ``scan_en`` low the block works as in functional use, except that the reset acts
-without the synchroniser. The word in cycle r is then accepted, and no cycle is lost. ``rst_n`` must rise at
-least a quarter period before the rising edge that ends that cycle.
+without the synchroniser. The word in cycle r is then accepted, and no cycle is lost. ``rst_n`` must rise
+from 5.0 ns to 8.0 ns after the rising edge of ``clk`` that begins the cycle of release, both taken at the pins.
 
 To return to functional use, the tester stops the clocks, lowers ``scan_en`` and then ``scan_mode``, and resets
 the block as in functional use.

@@ -282,7 +282,7 @@ macro address, mask and select pins    the Liberty allows 40 ps of transition, s
                                        ``[[timing.macro_pin]]`` with its measured slew
 =====================================  ===============================================================================
 
-Hold is closed at ff_n40C_1v95 with minimum RC and 50 ps of uncertainty, in both modes.
+Hold is closed at ff_n40C_1v95 with minimum RC and 50 ps of uncertainty, in every mode.
 
 Clocks, reset and scan
 ----------------------
@@ -291,7 +291,8 @@ Clocks, reset and scan
 ``scan_mode`` and ``scan_en`` are both high, and ``clk`` otherwise, so capture runs on ``clk``. The select is
 constant in each timing mode, and the tester stops both clocks while it changes ``scan_en``. In the ``func``
 mode ``scan_mode`` is 0 and ``scan_en`` is timed as an ordinary input. In the ``shift`` mode both are 1 and only
-``test_clk`` is defined.
+``test_clk`` is defined. In the ``bypass`` mode ``scan_mode`` is 1 and ``scan_en`` 0, so capture runs on ``clk``
+and the release of ``rst_n``, which then skips the synchroniser, is timed against it.
 
 Each enable group has its own ``dse_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``, test enable on ``scan_en``):
 each lane's accumulators and its product register, the CORDIC, the angle table, the refinement unit, the tracker, the configuration registers, the tile writer's counters

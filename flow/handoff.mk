@@ -5,7 +5,7 @@
 HANDOFF_BUILD ?= $(B)
 H := $(HANDOFF_BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift bypass
 handoff_corner = $(firstword $(subst _, ,$(1)))
 HANDOFF_RUN = BUILD_DIR=$(HANDOFF_BUILD) $(OPENROAD) -exit -no_splash flow/handoff.tcl
 

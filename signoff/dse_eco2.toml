@@ -34,6 +34,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Capture with scan_mode high: the block runs on clk as in functional use, but rst_n bypasses the synchronizer.
+[[mode]]
+name = "bypass"
+sdc = ["constraints/bypass.sdc"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -54,8 +59,9 @@ names = ["in_data[98]", "in_data[99]", "in_data[100]", "in_data[101]", "in_data[
 reason = "reserved bits [103:98] of the input word, ignored by the interface"
 
 # reset
-# In shift, scan_mode takes the synchronizer out of the reset path, so the tester holds the flops in reset
-# directly. In capture and in functional operation rst_n is released through the two-stage synchronizer.
+# In functional operation rst_n is released through the two-stage synchronizer. With scan_mode high it reaches
+# every reset pin directly: in shift the tester holds the flops in reset, and in the bypass mode's capture its
+# release is an input of clk, whose recovery and removal are timed.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
@@ -69,7 +75,39 @@ modes = ["func"]
 reason = "asserted asynchronously, released through the two-stage synchronizer u_reset_sync"
 
 # Budgets that the specification leaves open: in capture the scan pins carry the data ports' budgets, and in
-# shift the functional ports are held to the scan pins' budgets.
+# shift the functional ports are held to the scan pins' budgets. The bypass mode keeps the functional budgets,
+# and times the release of rst_n in a window whose bounds the interface gives at the pins.
+[[timing.port]]
+name = "rst_n"
+modes = ["bypass"]
+input_ns = [1.3, 6.8]
+
+[[timing.clock]]
+name = "clk"
+modes = ["bypass"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.375]
+
+[[timing.port]]
+name = "in_*"
+modes = ["bypass"]
+input_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "out_*"
+modes = ["bypass"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["bypass"]
+input_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["bypass"]
+output_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
