@@ -13,9 +13,11 @@ How a run works
 
 A case gives ``rst_n``, ``in_valid``, ``scan_mode`` and ``in_data`` for every ``clk`` cycle, and every case
 starts in reset. The bench changes its inputs a quarter period after the rising edge and reads the outputs at
-three quarters, so cycle numbers are those of the interface description. ``scan_en`` is low in every run, and
-``scan_mode`` changes only while ``rst_n`` is low. Bits that the block ignores, such as ``in_data`` in idle
-cycles and in reset and the reserved bits, carry random values.
+three quarters, so cycle numbers are those of the interface description. ``scan_en`` is low except in the scan
+shift of run ``bypass``, and ``scan_mode`` changes only while ``rst_n`` is low. Bits that the block ignores,
+such as ``in_data`` in idle cycles and in reset and the reserved bits, carry random values. A stimulus word
+with bit 104 set is one part of a scan shift instead of a cycle, and it counts as one cycle in the cycle numbers
+of the expected results.
 
 The bench makes these checks in every cycle from the first reset on:
 
@@ -62,7 +64,8 @@ lines       a pending line start with a later scale, a line start in mid-kernel 
             pre-frame words
 random      a random mix of kernels, configuration words, cut kernels and resets of 2 to 4 cycles, with
             last words 290 to 392 cycles apart
-bypass      ``scan_mode`` high with ``scan_en`` low, so that ``rst_n`` acts without the synchroniser
+bypass      ``scan_mode`` high, so that ``rst_n`` acts without the synchroniser, and at the end a scan shift of
+            1,520 ``test_clk`` cycles with captures between its parts, then a reset and two kernels
 ==========  ==============================================================================================
 
 Random start state
@@ -101,7 +104,8 @@ simulation builds its cell models differently and was never affected.
 
 With the stand-ins, the RTL runs give the same logs as before, and on revision A's final netlist of run r6
 all 11 runs pass with slot 352 and latency 354 cycles. The same netlist with one ``xor2`` of a correlation
-lane changed to an ``or2`` fails all 11 runs on wrong results.
+lane changed to an ``or2`` fails all 11 runs on wrong results. On a netlist the shift at the end of ``bypass``
+moves the 8 chains, with every ``scan_in`` bit driven. That shift has not yet been run on a netlist.
 
 Reset tests
 -----------
@@ -136,9 +140,20 @@ first cycle after the release), in mid-kernel with a result in flight (with a co
 cycle, which is taken), in the cycle after a last word, and in the cycle of a result (with a post-frame word in
 the first cycle, which sets the framing flag). Run ``random`` adds resets of 2 to 4 cycles at random points.
 
+After its last result, ``bypass`` stops ``clk`` low and shifts the chains in four parts of 380 ``test_clk``
+cycles at 50 ns, each longer than any chain, with a new random ``scan_in`` in every cycle. Between the parts
+``clk`` gives captures of 1, 2 and 3 pulses with ``scan_en`` low. Both clocks are stopped while ``scan_en``
+changes, and ``rst_n`` stays high. Then ``clk`` runs again, a reset of 2 cycles follows, and the two kernels
+after it must give the model's results. No output is checked from the start of the shift to that reset,
+because the block then holds whatever the chains held. In the shift ``scan_en`` opens the refinement unit's
+clock gate, and its kernel counter runs without a kernel. The loop assertion is not switched off for this. It
+stays live throughout, so the run shows that the check leaves out the shift and the captures after it, while the
+kernels after the reset run under it again.
+
 The model treats the two sides of a ``scan_mode`` change as separate streams, each starting in reset, and a
-result due in the reset between them is lost. The block has no transfer between clocks in functional use,
-because ``test_clk`` only shifts the chains, so there is no such transfer to reset in.
+result due in the reset between them is lost. A scan shift ends a stream in the same way, and the stream after
+it starts with the reset. The block has no transfer between clocks in functional use, because ``test_clk`` only
+shifts the chains, so there is no such transfer to reset in.
 
 Surviving mutants
 -----------------

@@ -11,6 +11,11 @@ module dse_tb;
   localparam integer REPORT_LIMIT = 12;
   localparam integer WATCHDOG_CYCLES = 2000;
 
+  // Stimulus bits 108:104 of a word: a clk cycle, a scan shift part, or the end of the file
+  localparam [4:0] STEP_CYCLE = 5'b00000;
+  localparam [4:0] STEP_SHIFT = 5'b00001;
+  localparam [4:0] STEP_END = 5'b11111;
+
   reg clk;
   reg test_clk;
   reg rst_n;
@@ -37,8 +42,9 @@ module dse_tb;
     .out_data  (out_data)
   );
 
-  // Case files: {rst_n, in_valid, scan_mode, 5'b0, in_data} for each cycle, {cycle, last word's cycle, out_data}
-  // for each result
+  // Case files: {rst_n, in_valid, scan_mode, step, in_data} for each stimulus word, {cycle, last word's cycle,
+  // out_data} for each result. A scan shift part gives its test_clk cycles in in_data[15:0], the clk pulses of
+  // the capture after it in in_data[17:16] and the seed of its scan_in pattern in in_data[63:32].
   reg [111:0] stimulus [0:MAX_CYCLES-1];
   reg [127:0] expected [0:MAX_RESULTS-1];
 
@@ -46,6 +52,13 @@ module dse_tb;
   real period_ns;
   integer cycles;
   integer results;
+  real shift_ns;
+
+  // Clock control
+  reg clock_run;
+  reg clock_idle;
+  reg test_clock_run;
+  reg test_clock_idle;
 
   // Checking state
   integer cycle;
@@ -98,10 +111,14 @@ module dse_tb;
       $readmemh($sformatf("tests/cases/%0s.stim", test), stimulus);
       $readmemh($sformatf("tests/cases/%0s.exp", test), expected);
 
-      // A word with the unused bits 108:104 set ends each file
+      // A word with all of bits 108:104 set ends each file
       cycles = 0;
-      while (cycles < MAX_CYCLES && stimulus[cycles][108:104] == 5'b0)
+      shift_ns = 0.0;
+      while (cycles < MAX_CYCLES && stimulus[cycles][108:104] != STEP_END) begin
+        if (stimulus[cycles][108:104] == STEP_SHIFT)
+          shift_ns = shift_ns + 50.0 * stimulus[cycles][15:0] + period_ns * (stimulus[cycles][17:16] + 8);
         cycles = cycles + 1;
+      end
       results = 0;
       while (results < MAX_RESULTS && expected[results] != {128{1'b1}})
         results = results + 1;
@@ -114,6 +131,68 @@ module dse_tb;
       in_valid = stimulus[index][110];
       scan_mode = stimulus[index][109];
       in_data = stimulus[index][103:0];
+    end
+  endtask
+
+  function automatic [31:0] next_pattern(input [31:0] value);
+    reg [31:0] x;
+    begin
+      x = value ^ (value << 13);
+      x = x ^ (x >> 17);
+      next_pattern = x ^ (x << 5);
+    end
+  endfunction
+
+  // One part of a scan shift, test_clk cycles with scan_en high and a random scan_in, then the capture's clk
+  // pulses with scan_en low. Both clocks are stopped low while scan_en changes. Outputs are not checked from here
+  // to the next reset, because the block then holds whatever the chains held.
+  task automatic shift_part(input integer index);
+    integer count;
+    integer pulses;
+    integer k;
+    reg [31:0] pattern;
+    begin
+      count = stimulus[index][15:0];
+      pulses = stimulus[index][17:16];
+      pattern = stimulus[index][63:32];
+      checking = 1'b0;
+      holding = 1'b0;
+
+      clock_run = 1'b0;
+      test_clock_run = 1'b0;
+      wait (clock_idle && test_clock_idle);
+      rst_n = stimulus[index][111];
+      in_valid = stimulus[index][110];
+      scan_mode = stimulus[index][109];
+
+      // shift
+      #(period_ns);
+      scan_en = 1'b1;
+      #(period_ns);
+      scan_in = pattern[7:0];
+      test_clock_run = 1'b1;
+      for (k = 0; k < count; k = k + 1) begin
+        @(posedge test_clk);
+        if (k == count - 1)
+          test_clock_run = 1'b0;
+        @(negedge test_clk);
+        pattern = next_pattern(pattern);
+        scan_in = pattern[7:0];
+      end
+      wait (test_clock_idle);
+
+      // capture
+      #(period_ns);
+      scan_en = 1'b0;
+      #(period_ns);
+      if (pulses > 0) begin
+        clock_run = 1'b1;
+        wait (clk);
+        for (k = 1; k < pulses; k = k + 1)
+          @(posedge clk);
+        clock_run = 1'b0;
+        wait (clock_idle);
+      end
     end
   endtask
 
@@ -172,6 +251,10 @@ module dse_tb;
     scan_in = 8'b0;
     in_valid = 1'b0;
     in_data = 104'b0;
+    clock_run = 1'b1;
+    clock_idle = 1'b0;
+    test_clock_run = 1'b1;
+    test_clock_idle = 1'b0;
     errors = 0;
     first_error = "";
     checking = 1'b0;
@@ -205,23 +288,40 @@ module dse_tb;
       $display("test %0s: %0d cycles, %0d results, clk period %0.3f ns, scan_mode %b", test, cycles, results,
                period_ns, stimulus[0][109]);
 
-      // Cycle t runs from the rising edge at t * period to the next one
+      // Cycle t runs from the rising edge at t * period to the next one. Each clock stops low at the end of its
+      // cycle while its run flag is low.
       fork
         begin
           #(period_ns);
           forever begin
-            clk = 1'b1;
-            #(period_ns / 2.0);
-            clk = 1'b0;
-            #(period_ns / 2.0);
+            if (clock_run) begin
+              clk = 1'b1;
+              #(period_ns / 2.0);
+              clk = 1'b0;
+              #(period_ns / 2.0);
+            end
+            else begin
+              clock_idle = 1'b1;
+              wait (clock_run);
+              clock_idle = 1'b0;
+            end
           end
         end
         forever begin
-          #25.0;
-          test_clk = ~test_clk;
+          if (test_clock_run) begin
+            #25.0;
+            test_clk = 1'b1;
+            #25.0;
+            test_clk = 1'b0;
+          end
+          else begin
+            test_clock_idle = 1'b1;
+            wait (test_clock_run);
+            test_clock_idle = 1'b0;
+          end
         end
         begin
-          #(period_ns * (cycles + WATCHDOG_CYCLES));
+          #(period_ns * (cycles + WATCHDOG_CYCLES) + shift_ns);
           finish_run($sformatf("watchdog: run did not end after %0d cycles", cycles + WATCHDOG_CYCLES), 1'b0);
         end
       join_none
@@ -231,12 +331,26 @@ module dse_tb;
       // synchroniser's output low with no edge to come. So scan_mode stays high until the first cycle's
       // inputs, which come before the first clock edge, and rst_n then falls through the bypass.
       for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
-        if (cycle > 0)
-          @(posedge clk);
-        #(period_ns / 4.0);
-        drive(cycle);
-        #(period_ns / 2.0);
-        check();
+        if (stimulus[cycle][108:104] == STEP_SHIFT) begin
+          shift_part(cycle);
+        end
+        else begin
+          if (stimulus[cycle][108:104] != STEP_CYCLE)
+            fail($sformatf("stimulus word %0d has the unknown step %b", cycle, stimulus[cycle][108:104]));
+          // After a shift, clk starts again with this cycle's rising edge. It rises in this time step, which a
+          // level wait cannot miss.
+          if (!clock_run) begin
+            clock_run = 1'b1;
+            wait (clk);
+          end
+          else if (cycle > 0) begin
+            @(posedge clk);
+          end
+          #(period_ns / 4.0);
+          drive(cycle);
+          #(period_ns / 2.0);
+          check();
+        end
       end
 
       if (next_due != results)
