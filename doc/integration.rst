@@ -165,9 +165,11 @@ With ``scan_mode`` high the synchroniser is bypassed, so ``rst_n`` reaches every
 is a synchronous input of ``clk``. ``rst_n`` must rise from 5.0 ns to 8.0 ns after the rising edge of ``clk``
 that begins the cycle of release, both taken at the pins. The bypass mode's SDC (``scan_mode`` 1,
 ``scan_en`` 0, ``clk`` at 12.5 ns) times that release in every revision, with recovery and removal at every reset
-pin. Like the other port budgets it counts from the registers' mean clock arrival, from 1.3 ns to 6.8 ns after it.
-That mean lies at most 3.61 ns after the ``clk`` pin at ss and at least 1.29 ns after it at ff (the SDC headers),
-so the timed window covers 4.91 to 8.09 ns after the pin edge at every corner, and the window above lies inside it.
+pin. Like the other port budgets it counts from the registers' mean clock arrival, from 1.3 ns to 6.8 ns after it,
+because sign-off takes no budget against the pin here. In each revision's sign-off of release 1.4 the worst removal
+path takes the rise of ``rst_n`` 4.71 to 4.72 ns after the ``clk`` pin's edge at ss, the latest of the corners, and
+the worst recovery path 8.16 to 8.17 ns after it at ff, the earliest. So the window above lies inside the timed
+one at every corner, with at least 0.35 ns of removal and 0.89 ns of recovery slack.
 The specification (section Clocks, reset and scan) and the interface description (section Scan) give the details.
 
 Power

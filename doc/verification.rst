@@ -105,7 +105,8 @@ simulation builds its cell models differently and was never affected.
 With the stand-ins, the RTL runs give the same logs as before, and on revision A's final netlist of run r6
 all 11 runs pass with slot 352 and latency 354 cycles. The same netlist with one ``xor2`` of a correlation
 lane changed to an ``or2`` fails all 11 runs on wrong results. On a netlist the shift at the end of ``bypass``
-moves the 8 chains, with every ``scan_in`` bit driven. That shift has not yet been run on a netlist.
+moves the 8 chains, with every ``scan_in`` bit driven. Sign-off's gate-level check runs it on each revision's
+synthesized and final netlists, and this script has not run it on a netlist.
 
 Reset tests
 -----------

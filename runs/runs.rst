@@ -90,6 +90,12 @@ r14    db7df6c  revision B rebuilt on     +0.029    0         +0.053    0       
                 run r11's ECO 1 layout                                                   ECO cells by the own
                 (SIGNOFF PASS)                                                           count, 299 ps of clock
                                                                                          skew at ss
+r16    0458ff3  release run of release    +0.306    0         +0.058    0         clean  67,933 cells synthesized,
+       b6239b2  1.4: all three                                                           44.21% utilization, 276 ps
+                revisions from an empty                                                  of clock skew at ss
+                folder, signed off with
+                the bypass mode (SIGNOFF
+                PASS on all three)
 =====  =======  ========================  ========  ========  ========  ========  =====  ====================
 
 Run r2 took the RTL of eb3cccf with the first versions of the clock tree and routing scripts, which were not
@@ -164,3 +170,10 @@ failed on clock-pin slew at tt and was stopped in its DRC; run r14 ran in a fres
 links to run r11's revision A and ECO 1 folders. Their rows give revision B's figures. Release 1.3 is run r11's
 revision A and ECO 1 with run r14's revision B. Trial e13, the first round of ECO 2's stage with one more long-wire buffer at
 the sinks, is in the same record.
+
+Run r16 built revision A, ECO 1 and revision B from an empty folder with ``make final eco1 eco2`` at commit 0458ff3
+on another host, and signed each off at commit b6239b2 with the bypass mode added (``make signoff-dse``,
+``make signoff-eco1``, ``make signoff-eco2``, each with ``SIGNOFF_ARGS=--record``, then ``--release`` on each). The
+layouts came out as release 1.3's, and sign-off's figures equal runs r11's and r14's. Its row gives revision A's
+figures; ECO 1: SIGNOFF PASS, 30 passed, setup +0.044 ns; revision B: SIGNOFF PASS, 30 passed, setup +0.029 ns, 295
+ECO cells by the own count, 299 ps of skew. Release 1.4 is this run (record ``r16_bypass_reset.rst``).
