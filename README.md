@@ -196,3 +196,8 @@ cells and power from a sign-off run, and `make signoff` writes the host and tool
 signoff/NAME.toml --release --out DIR` applies the release bars to one revision's built files.
 `build/` may be a link to a cache folder. The case files in `tests/cases/` are written by
 `tests/make_cases.py`.
+
+Trial changes that the layouts do not use are kept in `runs/`, outside the build and CI, each with the commit that it
+applies to (`git apply` on a checkout of that commit): `runs/t5_spare_gates.patch` (`flow/cts.tcl` of 3f78cbd),
+`runs/e12_balanced_chains.patch` (`flow/eco_threshold_hold.tcl` of bb68d7f) and `runs/e13_sink_buffers.patch`
+(`flow/eco_threshold_hold.tcl` of db7df6c, which is unchanged at release 1.4).
